@@ -9,6 +9,7 @@
     "rtl/sgm_slot_delay.sv",
     "rtl/sgm_handshake.sv",
     "rtl/sgm_slice_min_tree.sv",
+    "rtl/sgm_min_select.sv",
     "rtl/sgm_lane.sv",
     "rtl/sgm_slice.sv",
     "rtl/sgm_ahb_slave.sv",

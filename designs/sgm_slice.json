@@ -5,6 +5,7 @@
     "rtl/sgm_sram_2p.sv",
     "rtl/sgm_clock_gate.sv",
     "rtl/sgm_slice_min_tree.sv",
+    "rtl/sgm_min_select.sv",
     "rtl/sgm_lane.sv",
     "rtl/sgm_slice.sv"
   ],

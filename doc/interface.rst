@@ -211,7 +211,12 @@ Slice ports
 ``cfg_base + LANES - 1``. The top instantiates it four times (``u_slice0``
 to ``u_slice3``, ``cfg_base`` = ``LANES x k``). All slice ports are on
 ``clk``. The *cycle* column gives when a port carries the data of a slot,
-counted from the cycle *c* in which that slot is on ``cen_*``.
+counted from the cycle *c* in which that slot is on ``cen_*``. Path costs
+and their minima are at most 24 + 31 = 55, so their ports are six bits
+wide; the top drives the neighbour inputs at the ends of the disparity range
+with all ones (63), which no lane selects. ``min_out_left`` leaves 5.5 ns
+for the top's compare and wires, and the slice keeps the remaining 4.2 ns
+of the cycle (after 0.3 ns of uncertainty) for its own part of cycle A.
 
 ====================== ===== ========== ====== ============ ==========================================================
 Port                   Dir   Width      Cycle  Budget       Description
@@ -230,22 +235,22 @@ Port                   Dir   Width      Cycle  Budget       Description
 ``cen_census``         in    24         c      2.0 in       left census of the centre
 ``chain_in_census``    in    24         c      6.5 in       right census of column ``x - cfg_base``
 ``chain_out_census``   out   24         c      6.5 out      right census of column ``x - cfg_base - LANES``
-``min_out_left``       out   8          c+1    4.0 out      left path: minimum over the slice's lanes (through path)
-``min_in_left``        in    8          c+2    1.5 in       left path: minimum over all lanes (top register)
-``nbr_lo_out_left``    out   8          c+1    8.0 out      left path cost of lane 0, for the slice below
-``nbr_lo_in_left``     in    8          c+1    3.0 in       left path cost of the lane below lane 0
-``nbr_hi_out_left``    out   8          c+1    8.0 out      left path cost of lane ``LANES - 1``, for the slice above
-``nbr_hi_in_left``     in    8          c+1    3.0 in       left path cost of the lane above lane ``LANES - 1``
+``min_out_left``       out   6          c+1    5.5 out      left path: minimum over the slice's lanes (through path)
+``min_in_left``        in    6          c+2    1.5 in       left path: minimum over all lanes (top register)
+``nbr_lo_out_left``    out   6          c+1    8.0 out      left path cost of lane 0, for the slice below
+``nbr_lo_in_left``     in    6          c+1    3.0 in       left path cost of the lane below lane 0
+``nbr_hi_out_left``    out   6          c+1    8.0 out      left path cost of lane ``LANES - 1``, for the slice above
+``nbr_hi_in_left``     in    6          c+1    3.0 in       left path cost of the lane above lane ``LANES - 1``
 ``nbr_lo_out_offset``  out   15         c+4    6.0 out      lane 0's offsets (up-left, up, up-right)
 ``nbr_lo_in_offset``   in    15         c+4    2.0 in       offsets of the lane below lane 0
 ``nbr_hi_out_offset``  out   15         c+4    6.0 out      offsets of lane ``LANES - 1``
 ``nbr_hi_in_offset``   in    15         c+4    2.0 in       offsets of the lane above lane ``LANES - 1``
-``min_out_up_left``    out   8          c+7    6.0 out      up-left path minimum over the slice's lanes
-``min_out_up``         out   8          c+7    6.0 out      up path minimum over the slice's lanes
-``min_out_up_right``   out   8          c+7    6.0 out      up-right path minimum over the slice's lanes
-``min_in_up_left``     in    8          c+8    2.0 in       up-left path minimum over all lanes
-``min_in_up``          in    8          c+8    2.0 in       up path minimum over all lanes
-``min_in_up_right``    in    8          c+8    2.0 in       up-right path minimum over all lanes
+``min_out_up_left``    out   6          c+7    6.0 out      up-left path minimum over the slice's lanes
+``min_out_up``         out   6          c+7    6.0 out      up path minimum over the slice's lanes
+``min_out_up_right``   out   6          c+7    6.0 out      up-right path minimum over the slice's lanes
+``min_in_up_left``     in    6          c+8    2.0 in       up-left path minimum over all lanes
+``min_in_up``          in    6          c+8    2.0 in       up path minimum over all lanes
+``min_in_up_right``    in    6          c+8    2.0 in       up-right path minimum over all lanes
 ``cost_sum``           out   8 x LANES  c+7    6.0 out      ``S(d)`` of lane *j* in bits ``[8j+7:8j]``
 ``scan_en``            in    1          static              scan shift enable
 ``scan_in``            in    1                              scan chain input

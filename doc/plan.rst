@@ -234,18 +234,22 @@ which is what the next slice needs.
 **Left-path loop.** The loop holds exactly two register stages. In cycle A
 (S1) each lane reads its ``L_left`` register of the slot's pair, forms
 ``R`` from its own cost and its neighbours' (across the slice edge through
-``nbr_*``) and loads its R register. In the same cycle the lanes' costs are
-reduced pairwise along the lane band to the slice minimum, which leaves on
-``min_out_left``. The top compares the four slices and loads its minimum
-register. In cycle B (S2) ``min_in_left`` returns, each lane compares ``R``
+``nbr_*``) and loads its R register. In the same cycle the slice's
+per-pair minima (see below) are compared all against all in one level, and
+the least leaves on ``min_out_left``. The top compares the four slices in
+the same way and loads its minimum register. In cycle B (S2) ``min_in_left`` returns, each lane compares ``R``
 with ``m + P2``, subtracts ``m``, adds ``C`` with saturation and loads its
 ``L_left`` register of that pair. A slot in S1 is the next to enter cycle
 B, so cycle A always works on the right pair, whatever the gaps. At
 ``x = 0`` cycle B loads ``C``.
 
 Cycle B is the shorter one (a compare, a subtract and an add), so the first
-level of the minimum tree may be moved into it, from the new ``L_left``
-values to a per-pair register of each lane pair's minimum.
+level of the minimum tree is moved into it, from the new ``L_left`` values
+to a per-pair register of each lane pair's minimum. Cycle A crosses the
+slice, the pin column and the band twice, so its compares take one level
+each: every pair of values is compared at once, the value that is no larger
+than all others (the lowest index among equals) is flagged, and an AND-OR
+selects it.
 
 **Vertical paths.** The three upper paths keep the previous row as 5-bit
 offsets in the slice's four SRAMs, two lanes per SRAM (two lanes x three
@@ -283,9 +287,9 @@ with the left census, and the right census enters the chain at
 its last row are never used, because their bits are cleared.
 
 **Minimum exchange.** In cycle A the four ``min_out_left`` meet at the
-centre of the band, where a two-level compare loads the top's minimum
-register, which drives ``min_in_left`` of all four slices. The vertical
-minima take the same compare with a register after it.
+centre of the band, where a one-level compare of all pairs loads the top's
+minimum register, which drives ``min_in_left`` of all four slices. The
+vertical minima take a two-level compare tree with a register after it.
 
 **Back end.** ``cost_sum`` of the four slices gives ``S`` of all
 disparities. The winner is found by a pipelined compare tree (lowest index

@@ -5,7 +5,6 @@
 module sgm_lane
   import sgm_pkg::*;
 #(
-  localparam int PATH_BITS = $clog2(CENSUS_BITS + 2 ** PENALTY_BITS),
   localparam int WORD_BITS = 3 * OFFSET_BITS
 ) (
   input  logic                            clk,

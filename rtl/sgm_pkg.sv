@@ -11,6 +11,8 @@ package sgm_pkg;
   localparam int COST_BITS = 8;
   localparam int OFFSET_BITS = 5;
   localparam int PENALTY_BITS = 5;
+  // path costs L and their minima: at most C + P2 = 24 + 31 = 55
+  localparam int PATH_BITS = $clog2(CENSUS_BITS + 2 ** PENALTY_BITS);
   localparam int COLUMN_BITS = 9;
   localparam int ROW_BITS = 10;
   localparam int DISPARITY_BITS = 16;

@@ -23,24 +23,24 @@ module sgm_slice
   input  logic [CENSUS_BITS-1:0]      chain_in_census,
   output logic [CENSUS_BITS-1:0]      chain_out_census,
 
-  output logic [COST_BITS-1:0]        min_out_left,
-  input  logic [COST_BITS-1:0]        min_in_left,
-  output logic [COST_BITS-1:0]        nbr_lo_out_left,
-  input  logic [COST_BITS-1:0]        nbr_lo_in_left,
-  output logic [COST_BITS-1:0]        nbr_hi_out_left,
-  input  logic [COST_BITS-1:0]        nbr_hi_in_left,
+  output logic [PATH_BITS-1:0]        min_out_left,
+  input  logic [PATH_BITS-1:0]        min_in_left,
+  output logic [PATH_BITS-1:0]        nbr_lo_out_left,
+  input  logic [PATH_BITS-1:0]        nbr_lo_in_left,
+  output logic [PATH_BITS-1:0]        nbr_hi_out_left,
+  input  logic [PATH_BITS-1:0]        nbr_hi_in_left,
 
   output logic [3*OFFSET_BITS-1:0]    nbr_lo_out_offset,
   input  logic [3*OFFSET_BITS-1:0]    nbr_lo_in_offset,
   output logic [3*OFFSET_BITS-1:0]    nbr_hi_out_offset,
   input  logic [3*OFFSET_BITS-1:0]    nbr_hi_in_offset,
 
-  output logic [COST_BITS-1:0]        min_out_up_left,
-  output logic [COST_BITS-1:0]        min_out_up,
-  output logic [COST_BITS-1:0]        min_out_up_right,
-  input  logic [COST_BITS-1:0]        min_in_up_left,
-  input  logic [COST_BITS-1:0]        min_in_up,
-  input  logic [COST_BITS-1:0]        min_in_up_right,
+  output logic [PATH_BITS-1:0]        min_out_up_left,
+  output logic [PATH_BITS-1:0]        min_out_up,
+  output logic [PATH_BITS-1:0]        min_out_up_right,
+  input  logic [PATH_BITS-1:0]        min_in_up_left,
+  input  logic [PATH_BITS-1:0]        min_in_up,
+  input  logic [PATH_BITS-1:0]        min_in_up_right,
 
   output logic [COST_BITS*LANES-1:0]  cost_sum,
 
@@ -49,9 +49,8 @@ module sgm_slice
   output logic                        scan_out
 );
 
-  // Path costs never exceed 24 + 31 = 55, so the slice keeps them in six bits and the ports carry them
-  // zero-extended. The all-ones neighbours at the ends of the range read as 63, which is never selected either.
-  localparam int PATH_BITS = $clog2(CENSUS_BITS + 2 ** PENALTY_BITS);
+  // Path costs never exceed 24 + 31 = 55, so they and their minima take PATH_BITS = 6 bits, ports included.
+  // The all-ones neighbours at the ends of the range read as 63, which is never selected.
   localparam int WORD_BITS = 3 * OFFSET_BITS;
   localparam int LANE_PAIRS = (LANES + 1) / 2;
 
@@ -185,7 +184,7 @@ module sgm_slice
   logic [PENALTY_BITS-1:0] base_offset_s2;
 
   assign column_first_s2 = column_stage[2] == '0;
-  assign minimum_left_s2 = min_in_left[PATH_BITS-1:0];
+  assign minimum_left_s2 = min_in_left;
   assign threshold_left_s2 = {1'b0, minimum_left_s2} + (PATH_BITS + 1)'(p2_s2);
   assign base_offset_s2 = column_first_s2 ? '0 : p2_s2;
 
@@ -207,9 +206,9 @@ module sgm_slice
   logic [2:0][PATH_BITS-1:0] minimum_vertical_s9;
 
   always_ff @(posedge clk) begin
-    minimum_vertical_s9[0] <= min_in_up_left[PATH_BITS-1:0];
-    minimum_vertical_s9[1] <= min_in_up[PATH_BITS-1:0];
-    minimum_vertical_s9[2] <= min_in_up_right[PATH_BITS-1:0];
+    minimum_vertical_s9[0] <= min_in_up_left;
+    minimum_vertical_s9[1] <= min_in_up;
+    minimum_vertical_s9[2] <= min_in_up_right;
   end
 
   // lane band
@@ -226,8 +225,8 @@ module sgm_slice
 
   assign chain_band[0] = chain_in_census;
   assign chain_out_census = chain_band[LANES];
-  assign left_band[0] = nbr_lo_in_left[PATH_BITS-1:0];
-  assign left_band[LANES+1] = nbr_hi_in_left[PATH_BITS-1:0];
+  assign left_band[0] = nbr_lo_in_left;
+  assign left_band[LANES+1] = nbr_hi_in_left;
   assign offset_band[0] = lower_offsets_s5;
   assign offset_band[LANES+1] = upper_offsets_s5;
 
@@ -329,7 +328,7 @@ module sgm_slice
     pair_minimum <= pair_minimum_next;
   end
 
-  sgm_slice_min_tree #(
+  sgm_min_select #(
     .COUNT(LANE_PAIRS),
     .WIDTH(PATH_BITS)
   ) u_left_tree (
@@ -337,7 +336,7 @@ module sgm_slice
     .minimum(minimum_left_s1)
   );
 
-  assign min_out_left = COST_BITS'(minimum_left_s1);
+  assign min_out_left = minimum_left_s1;
 
   // boundary lanes' left costs for the neighbouring slices
   logic [PATH_BITS-1:0] lower_copy;
@@ -348,8 +347,8 @@ module sgm_slice
     upper_copy <= left_next[LANES-1];
   end
 
-  assign nbr_lo_out_left = COST_BITS'(lower_copy);
-  assign nbr_hi_out_left = COST_BITS'(upper_copy);
+  assign nbr_lo_out_left = lower_copy;
+  assign nbr_hi_out_left = upper_copy;
 
   // boundary lanes' offsets
   assign nbr_lo_out_offset = offsets_s4[0];
@@ -379,8 +378,8 @@ module sgm_slice
     end
   end
 
-  assign min_out_up_left = COST_BITS'(minimum_vertical_s7[0]);
-  assign min_out_up = COST_BITS'(minimum_vertical_s7[1]);
-  assign min_out_up_right = COST_BITS'(minimum_vertical_s7[2]);
+  assign min_out_up_left = minimum_vertical_s7[0];
+  assign min_out_up = minimum_vertical_s7[1];
+  assign min_out_up_right = minimum_vertical_s7[2];
 
 endmodule
