@@ -56,7 +56,8 @@ ci-own: ci-flow
 	$(MAKE) own-check-faults SCAN_SLICE_NETLIST=$(SLICE)/3_1_global_place.odb
 
 # every level from a clean checkout to GDS, then the sign-off tool and the project's own checks; hours, outside CI
-signoff: slice-gds slice-views top-final
+signoff:
+	$(MAKE) SLICE_EARLY=0 slice-gds slice-views top-final
 	signoff run signoff/sgm_slice.toml --out build/signoff/sgm_slice
 	signoff run signoff/sgm_top.toml --out build/signoff/sgm_top
 	$(MAKE) scan-shift-check SCAN_LEVEL=sgm_top SCAN_NETLIST=$(TOP)/6_final.odb SCAN_SLICE_NETLIST=$(SLICE)/6_final.odb

@@ -17,7 +17,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # port environment
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+# Slice outputs cross the band or reach a neighbouring slice: 0.1 pF stands for a few hundred microns of wire.
+set_load 0.100 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # budgets count from the mean clock arrival at the registers
@@ -35,7 +36,7 @@ set_input_delay {*}$outside -max 3.0 [get_ports {nbr_lo_in_left* nbr_hi_in_left*
 set_input_delay {*}$outside -min 0.0 [get_ports {nbr_lo_in_left* nbr_hi_in_left*}]
 set_output_delay {*}$outside -max 8.0 [get_ports {nbr_lo_out_left* nbr_hi_out_left*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {nbr_lo_out_left* nbr_hi_out_left*}]
-set_output_delay {*}$outside -max 4.0 [get_ports min_out_left*]
+set_output_delay {*}$outside -max 5.5 [get_ports min_out_left*]
 set_output_delay {*}$outside -min 0.0 [get_ports min_out_left*]
 set_input_delay {*}$outside -max 1.5 [get_ports min_in_left*]
 set_input_delay {*}$outside -min 0.0 [get_ports min_in_left*]

@@ -17,7 +17,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 # port environment
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+# Slice outputs cross the band or reach a neighbouring slice: 0.1 pF stands for a few hundred microns of wire.
+set_load 0.100 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # budgets count from the mean clock arrival at the registers

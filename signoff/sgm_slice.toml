@@ -25,22 +25,6 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
-# Path costs stay at or below 55, so the left-path and vertical minima use six of the eight bits of their ports.
-# The top two bits leave as constant 0 and arrive unread.
-[[allow]]
-what = "constant_output"
-names = ["min_out_left[6]", "min_out_left[7]", "nbr_lo_out_left[6]", "nbr_lo_out_left[7]",
-         "nbr_hi_out_left[6]", "nbr_hi_out_left[7]", "min_out_up_left[6]", "min_out_up_left[7]",
-         "min_out_up[6]", "min_out_up[7]", "min_out_up_right[6]", "min_out_up_right[7]"]
-reason = "path costs fit in six bits (at most 55), so bits 7 and 6 of the 8-bit cost ports are always 0"
-
-[[allow]]
-what = "unread_input"
-names = ["min_in_left[6]", "min_in_left[7]", "nbr_lo_in_left[6]", "nbr_lo_in_left[7]",
-         "nbr_hi_in_left[6]", "nbr_hi_in_left[7]", "min_in_up_left[6]", "min_in_up_left[7]",
-         "min_in_up[6]", "min_in_up[7]", "min_in_up_right[6]", "min_in_up_right[7]"]
-reason = "path costs fit in six bits (at most 55), so the lanes read bits 5 to 0 of the 8-bit cost ports"
-
 # Port budgets of the slice (interface document, slice ports)
 [[timing.port]]
 name = "chain_*"
@@ -62,7 +46,7 @@ load_ff = 20
 name = "min_*_left"
 modes = ["func"]
 input_ns = [0.0, 1.5]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 5.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

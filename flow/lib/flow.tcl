@@ -344,3 +344,42 @@ proc hold_block_constants {master list_file} {
     }
   }
 }
+
+# Rows within a halo of the given instances are cut back, so that no followpin on a row's edge reaches into an
+# instance. cut_rows leaves rows that abut a hardened block's edge, whose followpin then straddles it.
+proc cut_rows_around {insts halo_um} {
+  set block [ord::get_db_block]
+  set halo [expr {round($halo_um * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    foreach row [$block getRows] {
+      set rbox [$row getBBox]
+      if {[$rbox yMax] <= $y0 || [$rbox yMin] >= $y1 || [$rbox xMax] <= $x0 || [$rbox xMin] >= $x1} {
+        continue
+      }
+      set site [$row getSite]
+      set site_width [$site getWidth]
+      set name [$row getName]
+      set orient [$row getOrient]
+      set origin_y [$rbox yMin]
+      set left_sites [expr {($x0 - [$rbox xMin]) / $site_width}]
+      set right_start [expr {$x1 + ($site_width - ($x1 - [$rbox xMin]) % $site_width) % $site_width}]
+      set right_sites [expr {([$rbox xMax] - $right_start) / $site_width}]
+      set row_min [$rbox xMin]
+      odb::dbRow_destroy $row
+      if {$left_sites >= 10} {
+        odb::dbRow_create $block ${name}_w $site $row_min $origin_y $orient HORIZONTAL $left_sites $site_width
+      }
+      if {$right_sites >= 10} {
+        odb::dbRow_create $block ${name}_e $site $right_start $origin_y $orient HORIZONTAL $right_sites $site_width
+      }
+      incr count
+    }
+  }
+  puts "rows cut back around [llength $insts] instance(s): $count"
+}

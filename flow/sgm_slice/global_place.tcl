@@ -6,10 +6,12 @@ source $::env(FLOW_DIR)/lib/backend.tcl
 load_stage 2_3_pdn
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# Port buffers and input diodes go in ahead of placement. Added later, they crowded the pin corner and global
+# Port buffers and input diodes go in ahead of placement. The outputs drive wires across the band or to the
+# neighbouring slice, so their buffers start at drive 4. Added later, they crowded the pin corner and global
 # routing overflowed there. The clock pin gets its diode after the tree, since the tree builder takes a diode
 # for a sink and crashes on it.
-buffer_ports
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell sg13g2_buf_4
 place_input_diodes * {clk}
 
 # The target density sits a little above the expected final utilization, so that the lanes spread over the band

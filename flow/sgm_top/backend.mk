@@ -7,11 +7,18 @@ HTREE_STAGE ?= 4_cts
 
 .PHONY: top-slice-views top-htree top-cts top-htree-report top-global-route top-route top-final
 
-# The slice at both corners, with its tree's insertion delay folded into its placement-stage model.
+# The slice at both corners: the routed slice's own views, or for an early run its placement-stage model with
+# the tree's insertion delay folded in.
 top-slice-views: $(TOP_VIEWS)
+ifeq ($(SLICE_EARLY),1)
 SLICE_TREE_REPORTS = $(wildcard $(SLICE)/reports/4_1_cts.clock.rpt $(SLICE)/reports/6_final_*.clock.rpt)
 $(TOP_VIEWS) &: $(SLICE)/sgm_slice_slow.lib $(SLICE_TREE_REPORTS) $(FLOW_DIR)/sgm_top/slice_views.tcl $(TOP_SETUP)
 	$(call stage,sgm_top,slice_views,slice_views)
+else
+$(TOP)/sgm_slice_%.lib: $(SLICE)/views/sgm_slice_%.lib
+	@mkdir -p $(TOP)
+	cp $< $@
+endif
 
 top-htree: $(TOP)/4_1_htree.odb
 $(TOP)/4_1_htree.odb: $(TOP)/3_place.odb $(TOP_VIEWS) $(FLOW_DIR)/sgm_top/htree.tcl $(TOP_BACKEND)
@@ -42,7 +49,9 @@ $(TOP)/5_4_antenna.odb: $(TOP)/5_3_eco.odb $(FLOW_DIR)/sgm_top/antenna.tcl $(TOP
 	$(call stage,sgm_top,antenna,5_4_antenna)
 
 top-final: $(TOP)/6_final.gds
-$(TOP)/5_5_ports.odb: $(TOP)/5_4_antenna.odb $(FLOW_DIR)/sgm_top/ports.tcl $(FLOW_DIR)/lib/backend.tcl $(TOP_SETUP)
+$(TOP)/5_4_closure.odb: $(TOP)/5_4_antenna.odb $(FLOW_DIR)/sgm_top/closure.tcl $(TOP_BACKEND)
+	$(call stage,sgm_top,closure,5_4_closure)
+$(TOP)/5_5_ports.odb: $(TOP)/5_4_closure.odb $(FLOW_DIR)/sgm_top/ports.tcl $(FLOW_DIR)/lib/backend.tcl $(TOP_SETUP)
 	$(call stage,sgm_top,ports,5_5_ports)
 $(TOP)/6_final.odb: $(TOP)/5_5_ports.odb $(FLOW_DIR)/sgm_top/final.tcl $(TOP_BACKEND)
 	$(call stage,sgm_top,final,6_final)

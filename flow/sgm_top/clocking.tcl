@@ -29,7 +29,9 @@ proc load_corners {stage} {
   }
   set_dont_use $::dont_use_cells
   read_flow_constraints $::sdc $::free_ports $::free_ports_clock
-  hold_block_constants $::slice_master $::slice_dir/sgm_slice_constants.txt
+  foreach {master list_file} $::block_constants {
+    hold_block_constants $master $list_file
+  }
   source $::kit_dir/setRC.tcl
   # Clock nets above the leaves are routed on Metal5 and TopMetal1, so their estimates take Metal5's figures.
   set_wire_rc -clock -layer Metal5
@@ -48,7 +50,9 @@ proc read_tree_constraints {} {
     set_input_delay 2.0 {*}$reference [get_ports $port]
     set_input_delay 0.0 -min {*}$reference [get_ports $port]
   }
-  hold_block_constants $::slice_master $::slice_dir/sgm_slice_constants.txt
+  foreach {master list_file} $::block_constants {
+    hold_block_constants $master $list_file
+  }
 }
 
 # The clk pins of the four slices as {instance {x y}}, in um, in the order of the instances' names.

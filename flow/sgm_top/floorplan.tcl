@@ -12,7 +12,9 @@ run_strict "netlist" {
 }
 set_dont_use $dont_use_cells
 read_flow_constraints $sdc $free_ports $free_ports_clock
-hold_block_constants $slice_master $slice_dir/sgm_slice_constants.txt
+foreach {master list_file} $block_constants {
+  hold_block_constants $master $list_file
+}
 
 # ABC's buffers go: placement repairs the nets with real wire loads.
 remove_buffers
@@ -102,6 +104,7 @@ foreach sram [concat $census $median] site $sram_sites {
 
 # halos: no rows under the slices and SRAMs or within a halo of them
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 10
+cut_rows_around $slices $halo
 
 # pins
 # South edge, within the channel: pixels west of the clock, disparities east of it, the core reset beside the clock.

@@ -32,10 +32,43 @@ foreach {y_low y_high} [list [$core yMin] $south_top $north_bottom [$core yMax]]
   $blockage setSoft
 }
 
+# port buffers
+# Every port meets one buffer, so that the integrator's drive and load see a single known cell. buffer_ports leaves
+# out the clocks, which the trees buffer; inputs that a case analysis holds, constant outputs and the scan ports,
+# which the chains join only after placement, get theirs once the chains are stitched.
+buffer_ports
+
 # The band has far more room than logic, so a moderate density keeps each unit near its pins and SRAMs.
 global_placement -density 0.60 -timing_driven -routability_driven
 
 # scan chains by location
 source $::env(FLOW_DIR)/sgm_top/scan_stitch.tcl
+
+# the remaining ports' buffers, beside their pins
+set core [$block getCoreArea]
+set clock_ports [list $free_ports_clock hclk]
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  # An input's one load, or an output's driver, must be a buffer.
+  set cells [$net getITerms]
+  if {[llength $cells] == 0} {
+    continue
+  }
+  if {[llength $cells] == 1} {
+    set master [[[lindex $cells 0] getInst] getMaster]
+    if {![$master isBlock] && [string match sg13g2_buf_* [$master getName]]} {
+      continue
+    }
+  }
+  set box [$term getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 10000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 10000)}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list [microns $x] [microns $y]] \
+    -buffer_name port_[regsub -all {\W} [$term getName] _]_buffer
+  puts "port buffer added: [$term getName]"
+}
 
 save_stage 3_1_global_place

@@ -101,5 +101,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-stitch_chain $core_flops {scan_in\[4\]} {scan_out\[4\]} 40.0 *first_stage*
-stitch_chain $fabric_flops {scan_in\[5\]} {scan_out\[5\]} 40.0 *first_stage*
+stitch_chain $core_flops {scan_in[4]} {scan_out[4]} 40.0 *first_stage*
+stitch_chain $fabric_flops {scan_in[5]} {scan_out[5]} 40.0 *first_stage*

@@ -45,8 +45,8 @@ close $constraints
 abc -script $::env(FLOW_DIR)/yosys/abc.script -liberty $cell_lib {*}$dont_use \
   -constr $output/abc.constr -D $::env(ABC_PERIOD_PS)
 
-# netlist clean-up
-splitnets -ports
+# netlist clean-up; ports keep their buses, so that the synthesized netlist binds to the RTL's bench
+splitnets
 opt_clean -purge
 hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
