@@ -24,24 +24,31 @@ module sgm_min_select #(
   end
 
   // value i is selected when it is below every lower index and no larger than every higher one
-  always_comb begin
-    for (int i = 0; i < COUNT; i++) begin
-      selected[i] = 1'b1;
-      for (int j = 0; j < COUNT; j++) begin
-        if (j < i) begin
-          selected[i] &= less[i][j];
-        end else if (j > i) begin
-          selected[i] &= !less[j][i];
-        end
+  for (genvar i = 0; i < COUNT; i++) begin : g_select
+    logic [COUNT-1:0] wins;
+
+    for (genvar j = 0; j < COUNT; j++) begin : g_against
+      if (j < i) begin : g_lower
+        assign wins[j] = less[i][j];
+      end else if (j > i) begin : g_higher
+        assign wins[j] = !less[j][i];
+      end else begin : g_self
+        assign wins[j] = 1'b1;
       end
     end
+
+    assign selected[i] = &wins;
   end
 
-  always_comb begin
-    minimum = '0;
-    for (int i = 0; i < COUNT; i++) begin
-      minimum |= selected[i] ? values[i] : '0;
+  // AND-OR select, bit by bit
+  for (genvar k = 0; k < WIDTH; k++) begin : g_bit
+    logic [COUNT-1:0] terms;
+
+    for (genvar i = 0; i < COUNT; i++) begin : g_term
+      assign terms[i] = selected[i] & values[i][k];
     end
+
+    assign minimum[k] = |terms;
   end
 
 endmodule
