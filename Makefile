@@ -11,7 +11,7 @@ include scripts/targets.mk
 
 SIGNOFF_OUT := build/signoff-only
 
-.PHONY: check model-test vectors vectors-check bench function-slice function-top early-slice early-top ci-flow ci-own signoff
+.PHONY: check ci-check model-test vectors vectors-check bench function-slice function-top early-slice early-top ci-flow ci-own signoff
 
 # model and vectors
 model-test:
@@ -57,7 +57,7 @@ ci-own: ci-flow
 
 # every level from a clean checkout to GDS, then the sign-off tool and the project's own checks; hours, outside CI
 signoff:
-	$(MAKE) SLICE_EARLY=0 slice-gds slice-views top-final
+	$(MAKE) slice-gds slice-views top-final
 	signoff run signoff/sgm_slice.toml --out build/signoff/sgm_slice
 	signoff run signoff/sgm_top.toml --out build/signoff/sgm_top
 	$(MAKE) scan-shift-check SCAN_LEVEL=sgm_top SCAN_NETLIST=$(TOP)/6_final.odb SCAN_SLICE_NETLIST=$(SLICE)/6_final.odb
@@ -66,4 +66,8 @@ signoff:
 	$(MAKE) floorplan-check FLOORPLAN_STAGE=6_final
 
 # the test command of CI
-check: model-test vectors-check function-slice function-top ci-flow early-slice early-top floorplan-check floorplan-check-faults ci-own
+# CI places the top on the slice's early abstract and model (SLICE_EARLY=1), since it routes neither level.
+check:
+	$(MAKE) SLICE_EARLY=1 ci-check
+
+ci-check: model-test vectors-check function-slice function-top ci-flow early-slice early-top floorplan-check floorplan-check-faults ci-own

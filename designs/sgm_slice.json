@@ -23,43 +23,26 @@
     "sync": false
   },
   "bench": {
-    "top": "sgm_tb",
+    "top": "sgm_slice_tb",
     "files": [
-      "rtl/sgm_sync.sv",
-      "rtl/sgm_reset_sync.sv",
-      "rtl/sgm_slot_delay.sv",
-      "rtl/sgm_handshake.sv",
-      "rtl/sgm_ahb_slave.sv",
-      "rtl/sgm_frame_control.sv",
-      "rtl/sgm_census_front.sv",
-      "rtl/sgm_min_exchange.sv",
-      "rtl/sgm_winner.sv",
-      "rtl/sgm_subpixel.sv",
-      "rtl/sgm_median.sv",
-      "rtl/sgm_output_fifo.sv",
-      "rtl/sgm_top.sv",
-      "tb/sgm_tb.sv"
+      "tb/sgm_slice_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=wide",
+      "+test=frames",
+      "+test=frames_gaps",
       "+test=gaps",
-      "+test=boundary",
-      "+test=rst_core",
-      "+test=rst_fabric",
-      "+test=cdc_reset",
-      "+test=settings_change",
-      "+test=backpressure",
       "+test=penalties",
-      "+test=sizes",
-      "+test=ahb"
-    ],
-    "instance": "dut.u_slice0"
+      "+test=wide",
+      "+test=low_end",
+      "+test=high_end",
+      "+test=window"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/sgm_model.py",

@@ -38,8 +38,10 @@ First round
        needs 9.2 ns against 8.2 ns.
      - high
      - ``R`` is formed in cycle A from the previous costs, and cycle B is
-       one compare, a subtract and an add. The first tree level may move
-       into cycle B. ``min_out_left`` has a 4.0 ns output delay.
+       one compare, a subtract and an add. The first tree level moves
+       into cycle B, and the compares left in cycle A (slice and top)
+       take one level each, all pairs at once. ``min_out_left`` has a
+       5.5 ns output delay, so the slice keeps 4.2 ns of cycle A.
      - Placed timing of both levels at the slow corner with scan, clock
        gates, OCV and uncertainty (runs/).
    * - R3

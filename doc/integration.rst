@@ -26,6 +26,17 @@ top constraints        ``constraints/sgm_top_func.sdc``,
                        ``constraints/sgm_top_shift.sdc``
 ====================== ================================================ =====================
 
+``make top-final`` places the top on the routed slice's LEF and Liberty
+views above, so it builds the slice first. ``make SLICE_EARLY=1
+top-global-place`` places the top on the slice's power-grid abstract and
+a model of the placed slice instead, which is how CI runs it; figures from
+such a top are estimates. ``make signoff`` builds both levels from a clean
+checkout and runs the sign-off tool and the project's own checks on them.
+
+Every port of the top meets one buffer (``sg13g2_buf_1`` to ``_buf_4``)
+between the pin and the logic, and every slice port likewise meets one
+inside the slice.
+
 *CORNER* is ``slow``, ``typ`` or ``fast``: slow (1.08 V, 125 C, maximum
 RC), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, minimum RC). Each
 slice Liberty file is written in an OpenROAD session of its own, because

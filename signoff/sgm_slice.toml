@@ -119,11 +119,3 @@ input_ns = [0.0, 1.5]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
-
-# Slice-level bench: the neighbours and the top are played from the model's vectors
-[[extra_bench]]
-top = "sgm_slice_tb"
-files = ["tb/sgm_slice_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=frames", "+test=frames_gaps", "+test=gaps", "+test=penalties", "+test=wide", "+test=low_end",
-            "+test=high_end", "+test=window"]
