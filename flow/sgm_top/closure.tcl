@@ -23,10 +23,41 @@ utl::redirectFileEnd
 electrical_violations "before"
 report_corner_timing 5_4_closure_before
 
+# Cells, places and each net's pins before the round
+proc net_members {net} {
+  set members {}
+  foreach iterm [$net getITerms] {
+    lappend members "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $members]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set members_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set members_before [$net getName] [net_members $net]
+  }
+}
+# The round runs only where the final wires miss a limit or a slack. The incremental detailed route it needs reads
+# the routed pin accesses of a few nets at ports and macro pins as skewed wires (DRT-1010).
+set missed [electrical_violations "check"]
+foreach corner $corners {
+  foreach side {max min} {
+    if {[sta::worst_slack_scene $corner $side] < 0.0} {
+      incr missed
+    }
+  }
+}
+if {!$missed} {
+  puts "closing round: nothing to repair"
+  report_corner_timing 5_4_closure
+  save_stage 5_4_closure
+  exit
+}
+
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
@@ -35,24 +66,23 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.1
 repair_timing -setup -setup_margin 0.05
 
-# Cells that repair added or resized, and the nets on their pins
+# Cells that repair added or resized
 set changed {}
-set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched $net 1
-      }
-    }
   }
 }
-puts "closing round: [llength $changed] cell(s) added or resized on [dict size $touched] net(s)"
-
-if {[llength $changed]} {
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && (![dict exists $members_before [$net getName]] ||
+      [dict get $members_before [$net getName]] ne [net_members $net])} {
+    incr rewired
+  }
+}
+puts "closing round: [llength $changed] cell(s) added or resized, $rewired net(s) with other pins"
+if {[llength $changed] || $rewired} {
   # Routed cells stay put while the new ones find free sites.
   set held {}
   foreach inst [$block getInsts] {
@@ -67,6 +97,32 @@ if {[llength $changed]} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+
+  # A net loses its wires when its pins changed (new or removed buffers, swapped pins) or one of its cells moved;
+  # a moved pin left on an old wire reads as a skewed segment to the router (DRT-1010).
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $members_before $name] || [dict get $members_before $name] ne [net_members $net]} {
+      dict set touched $net 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched $net 1
+      }
+    }
+  }
+  puts "closing round: [dict size $touched] net(s) routed again"
   foreach net [dict keys $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -28,7 +28,9 @@ match_branch_latency {}
 # The census SRAMs' read data drive capture registers across the band. Their output pins allow only 64 fF, which
 # the global-route estimate kept but extraction did not, so the extracted round repairs them with a margin.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 0.05
+# The flow extracts once for both corners and the sign-off tool once a corner; fast-corner hold differed by up to
+# 60 ps between them, so this round keeps 0.1 ns.
+repair_timing -hold -hold_margin 0.1
 repair_timing -setup -setup_margin 0.05
 
 # Routed cells stay put while the new ones find free sites.

@@ -62,6 +62,7 @@ signed off.
     make check          # the test command: model, vectors, benches through signoff, flow through placement, early and own checks
     make bench          # both benches with Verilator, outside signoff
     make slice-gds slice-views   # slice: synthesis to routed layout, GDS and hand-off views
-    make top-final      # top: placement on the slice's abstract, H-tree, trees, routing and GDS
+    make top-final      # top: on the routed slice's views, H-tree, trees, routing, closing round and GDS
+    make signoff        # both levels from a clean checkout, then the sign-off tool and the own checks (hours)
 
 `make check` is what CI runs (`.ci/run`). Build results go under `build/`.
