@@ -11,7 +11,7 @@ include scripts/targets.mk
 
 SIGNOFF_OUT := build/signoff-only
 
-.PHONY: check ci-check model-test vectors vectors-check bench function-slice function-top early-slice early-top ci-flow ci-own signoff
+.PHONY: check ci-check pictures model-test vectors vectors-check bench function-slice function-top early-slice early-top ci-flow ci-own signoff
 
 # model and vectors
 model-test:
@@ -64,6 +64,15 @@ signoff:
 	$(MAKE) four-state-check FOUR_STATE_NETLIST=
 	$(MAKE) target-checks
 	$(MAKE) floorplan-check FLOORPLAN_STAGE=6_final
+
+# layout pictures of both routed levels (built beforehand) under runs/pictures, committed with this target as
+# their generator
+pictures:
+	for level in sgm_slice sgm_top; do \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DB=build/$$level/6_final.odb PICTURE_WIDTH=560 \
+	    PICTURE_PNG=runs/pictures/$${level}_routed.png openroad -no_init -exit scripts/layout_picture.tcl \
+	    > build/$$level/logs/picture.log 2>&1 || exit 1; \
+	done
 
 # the test command of CI
 # CI places the top on the slice's early abstract and model (SLICE_EARLY=1), since it routes neither level.
