@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/sgm_top/setup.tcl
 source $::env(FLOW_DIR)/sgm_top/clocking.tcl
-load_corners 5_3_eco
+load_corners 5_4_closure
 set block [ord::get_db_block]
 
 # The global router's estimate missed a few long nets (the south pins' nets up the channel among them), so the
@@ -26,7 +26,9 @@ proc antenna_violations {report} {
   return $violations
 }
 
-set report $report_dir/5_3_eco.antenna.rpt
+# The closing round may have routed nets again, so the check starts afresh.
+set report $report_dir/5_4_antenna_0.antenna.rpt
+check_antennas -report_file $report
 set diodes 0
 for {set round 1} {$round <= 3} {incr round} {
   set violations [antenna_violations $report]

@@ -45,13 +45,13 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_global_route.odb $(FLOW_DIR)/sgm_top/detail_rou
 	$(call stage,sgm_top,detail_route,5_2_route)
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(FLOW_DIR)/sgm_top/eco.tcl $(TOP_BACKEND)
 	$(call stage,sgm_top,eco,5_3_eco)
-$(TOP)/5_4_antenna.odb: $(TOP)/5_3_eco.odb $(FLOW_DIR)/sgm_top/antenna.tcl $(TOP_BACKEND)
+$(TOP)/5_4_antenna.odb: $(TOP)/5_4_closure.odb $(FLOW_DIR)/sgm_top/antenna.tcl $(TOP_BACKEND)
 	$(call stage,sgm_top,antenna,5_4_antenna)
 
 top-final: $(TOP)/6_final.gds
-$(TOP)/5_4_closure.odb: $(TOP)/5_4_antenna.odb $(FLOW_DIR)/sgm_top/closure.tcl $(TOP_BACKEND)
+$(TOP)/5_4_closure.odb: $(TOP)/5_3_eco.odb $(FLOW_DIR)/sgm_top/closure.tcl $(FLOW_DIR)/sgm_top/extract.tcl $(TOP_BACKEND)
 	$(call stage,sgm_top,closure,5_4_closure)
-$(TOP)/5_5_ports.odb: $(TOP)/5_4_closure.odb $(FLOW_DIR)/sgm_top/ports.tcl $(FLOW_DIR)/lib/backend.tcl $(TOP_SETUP)
+$(TOP)/5_5_ports.odb: $(TOP)/5_4_antenna.odb $(FLOW_DIR)/sgm_top/ports.tcl $(FLOW_DIR)/lib/backend.tcl $(TOP_SETUP)
 	$(call stage,sgm_top,ports,5_5_ports)
 $(TOP)/6_final.odb: $(TOP)/5_5_ports.odb $(FLOW_DIR)/sgm_top/final.tcl $(TOP_BACKEND)
 	$(call stage,sgm_top,final,6_final)

@@ -38,6 +38,44 @@ proc load_corners {stage} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# Parasitics at each corner
+# The sign-off tool puts a 12% spread on the kit's nominal capacitance: up at the slow corner, down at the fast
+# one. With one nominal extraction for both corners, the flow read the top's long clock and port wires 0.5 to
+# 0.7 ns faster at the slow corner than sign-off did (R5), so each corner reads its own scaled copy.
+proc write_corner_spefs {prefix} {
+  extract_parasitics -ext_model_file $::kit_dir/IHP_rcx_patterns.rules
+  write_spef $prefix.spef
+  set file [open $prefix.spef]
+  set text [read $file]
+  close $file
+  foreach corner $::corners {
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    set file [open ${prefix}_$corner.spef w]
+    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $file
+  }
+}
+
+proc read_corner_spefs {prefix} {
+  foreach corner $::corners {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# In a session that routes every net again afterwards, the extraction may run in place.
+proc extract_corners {prefix} {
+  write_corner_spefs $prefix
+  read_corner_spefs $prefix
+}
+
+# The same parasitics for a database that is saved afterwards, extracted in a session of its own.
+proc extract_corners_apart {stage} {
+  exec env EXTRACT_DB=$::build_dir/$stage.odb EXTRACT_PREFIX=$::build_dir/$stage \
+    openroad -threads 4 -no_init -exit -log $::build_dir/logs/${stage}_extract.log \
+    $::env(FLOW_DIR)/sgm_top/extract.tcl >@ stdout 2>@ stderr
+  read_corner_spefs $::build_dir/$stage
+}
+
 # Budgets after the tree
 # The SDC is read again once the tree exists, so that its port budgets count from the registers' mean arrival. The
 # free scan enable takes the same reference, or it reads as a hold miss of a whole clock latency.

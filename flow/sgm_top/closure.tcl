@@ -3,14 +3,14 @@
 
 source $::env(FLOW_DIR)/sgm_top/setup.tcl
 source $::env(FLOW_DIR)/sgm_top/clocking.tcl
-load_corners 5_4_antenna
+load_corners 5_3_eco
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $kit_dir/IHP_rcx_patterns.rules
+extract_corners_apart 5_3_eco
 read_tree_constraints
 
-# The antenna round and the reroute of the timing round change wires after the last repair, so the limits and the
-# slack are read again on the final wires.
+# The timing round routes every net again after its repair, so the limits and the slack are read again on the
+# routed wires, before the antenna round.
 proc electrical_violations {label} {
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
@@ -61,8 +61,8 @@ if {!$missed} {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-# The flow extracts once for both corners, and the sign-off tool per corner; they differed by up to 60 ps of hold
-# at the fast corner, so this round keeps 0.1 ns.
+# The flow's and the sign-off tool's extractions differ in detail, and R3's fast-corner hold differed by 60 ps
+# between them, so this round keeps 0.1 ns.
 repair_timing -hold -hold_margin 0.1
 repair_timing -setup -setup_margin 0.05
 
@@ -135,17 +135,16 @@ if {[llength $changed] || $rewired} {
   detailed_route -output_drc $report_dir/5_4_closure.drc.rpt -verbose 1
   check_antennas -report_file $report_dir/5_4_closure.antenna.rpt
 
-  extract_parasitics -ext_model_file $kit_dir/IHP_rcx_patterns.rules
+  # saved before the extraction, which drops the router's patches
+  save_stage 5_4_closure
+  extract_corners $build_dir/5_4_closure
   read_tree_constraints
   electrical_violations "after"
+  report_corner_timing 5_4_closure
+  utl::redirectFileBegin $report_dir/5_4_closure.rpt
+  report_check_types -max_slew -max_capacitance -violators
+  utl::redirectFileEnd
 } else {
   global_route -end_incremental
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
+  utl::error FLW 40 "the closing round changed nothing although a limit or a slack was missed"
 }
-report_corner_timing 5_4_closure
-utl::redirectFileBegin $report_dir/5_4_closure.rpt
-report_check_types -max_slew -max_capacitance -violators
-utl::redirectFileEnd
-
-save_stage 5_4_closure

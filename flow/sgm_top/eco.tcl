@@ -6,7 +6,8 @@ source $::env(FLOW_DIR)/sgm_top/clocking.tcl
 load_corners 5_2_route
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $kit_dir/IHP_rcx_patterns.rules
+# Every net is routed again below, so the extraction may drop the router's patches here.
+extract_corners $build_dir/5_2_route
 read_tree_constraints
 report_corner_timing 5_2_route
 
@@ -28,8 +29,8 @@ match_branch_latency {}
 # The census SRAMs' read data drive capture registers across the band. Their output pins allow only 64 fF, which
 # the global-route estimate kept but extraction did not, so the extracted round repairs them with a margin.
 repair_design -slew_margin 20 -cap_margin 20
-# The flow extracts once for both corners and the sign-off tool once a corner; fast-corner hold differed by up to
-# 60 ps between them, so this round keeps 0.1 ns.
+# The flow's and the sign-off tool's extractions differ in detail, and R3's fast-corner hold differed by 60 ps
+# between them, so this round keeps 0.1 ns.
 repair_timing -hold -hold_margin 0.1
 repair_timing -setup -setup_margin 0.05
 

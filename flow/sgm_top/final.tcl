@@ -7,14 +7,14 @@ load_corners 5_5_ports
 # Extraction drops the router's minimum-area patches, so the database and the DEF are written before it.
 save_stage 6_final 1
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $kit_dir/IHP_rcx_patterns.rules
+extract_corners $build_dir/6_final
 read_tree_constraints
 hold_free_ports
 
 report_htree 6_final
 report_corner_timing 6_final
 report_cells 6_final
-write_spef $build_dir/6_final.spef
+# 6_final.spef holds the nominal extraction; 6_final_slow.spef and 6_final_fast.spef its corner copies.
 write_verilog $build_dir/6_final.v
 
 # The kit's layer file reads its LEFs and layer map beside the DEF unless it names them, so this level's copy

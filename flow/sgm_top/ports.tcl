@@ -3,6 +3,6 @@
 
 source $::env(FLOW_DIR)/sgm_top/setup.tcl
 source $::env(FLOW_DIR)/lib/backend.tcl
-read_db $build_dir/5_4_closure.odb
+read_db $build_dir/5_4_antenna.odb
 name_port_bits
 save_stage 5_5_ports
