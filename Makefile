@@ -58,12 +58,15 @@ ci-own: ci-flow
 # every level from a clean checkout to GDS, then the sign-off tool and the project's own checks; hours, outside CI
 signoff:
 	$(MAKE) slice-gds slice-views top-final
-	signoff run signoff/sgm_slice.toml --out build/signoff/sgm_slice
-	signoff run signoff/sgm_top.toml --out build/signoff/sgm_top
-	$(MAKE) scan-shift-check SCAN_LEVEL=sgm_top SCAN_NETLIST=$(TOP)/6_final.odb SCAN_SLICE_NETLIST=$(SLICE)/6_final.odb
-	$(MAKE) four-state-check FOUR_STATE_NETLIST=
-	$(MAKE) target-checks
-	$(MAKE) floorplan-check FLOORPLAN_STAGE=6_final
+	@status=0; \
+	signoff run signoff/sgm_slice.toml --out build/signoff/sgm_slice || status=1; \
+	signoff run signoff/sgm_top.toml --out build/signoff/sgm_top || status=1; \
+	$(MAKE) scan-shift-check SCAN_LEVEL=sgm_top SCAN_NETLIST=$(TOP)/6_final.odb SCAN_SLICE_NETLIST=$(SLICE)/6_final.odb || status=1; \
+	$(MAKE) four-state-check FOUR_STATE_NETLIST= || status=1; \
+	$(MAKE) -k target-checks || status=1; \
+	$(MAKE) floorplan-check FLOORPLAN_STAGE=6_final || status=1; \
+	if [ $$status != 0 ]; then echo "make signoff: a check above failed"; fi; \
+	exit $$status
 
 # layout pictures of both routed levels (built beforehand) under runs/pictures, committed with this target as
 # their generator

@@ -45,9 +45,10 @@ proc read_text {file} {
 }
 
 # netlists
-# The slice's netlist declares every port bit as a scalar of its own (\cen_census[0]), while the top's netlist
-# connects the slices by whole buses (.cen_census({...})), which the linker would drop with a warning. We write a
-# copy of the top's netlist that connects bit by bit, most significant bit first as in the concatenation.
+# Where the slice's netlist declares every port bit as a scalar of its own (\cen_census[0]), while the top's
+# netlist connects the slices by whole buses (.cen_census({...})), the linker would drop them with a warning. We then
+# write a copy of the top's netlist that connects bit by bit, most significant bit first as in the concatenation.
+# A slice netlist with bus ports needs no such copy, and the copy equals the top's netlist.
 set widths [dict create]
 set pattern {(?:input|output|inout)\s+\\([A-Za-z_][A-Za-z0-9_]*)\[([0-9]+)\]\s*;}
 foreach {match name index} [regexp -all -inline $pattern [read_text [dict get $inputs slice_netlist]]] {
@@ -120,20 +121,24 @@ if {[llength $open_inputs]} {
 }
 
 # parasitics
-# The top's parasitics name a slice pin as a bus bit (u_slice0:cfg_p1[0]), the slice's netlist as a scalar with
-# brackets in its name, so a copy of the top's file escapes the brackets of every slice pin, whether the instance is
-# named or given by its name-map index.
+# The top's parasitics name a slice pin as a bus bit (u_slice0:cfg_p1[0]). Where the slice's netlist declares its
+# port bits as scalars with brackets in their names, a copy of the top's file escapes the brackets of every slice
+# pin, whether the instance is named or given by its name-map index; where it declares buses, the names match as
+# they are.
 set text [read_text [dict get $inputs top_spef]]
-set delimiter :
-regexp -line {^\*DELIMITER\s+(\S)} $text -> delimiter
-set references $slice_instances
-foreach {line index name} [regexp -all -line -inline {^\*([0-9]+)\s+(\S+)\s*$} $text] {
-  if {$name in $slice_instances} {
-    lappend references "\\*$index"
+set escaped 0
+if {[dict size $widths]} {
+  set delimiter :
+  regexp -line {^\*DELIMITER\s+(\S)} $text -> delimiter
+  set references $slice_instances
+  foreach {line index name} [regexp -all -line -inline {^\*([0-9]+)\s+(\S+)\s*$} $text] {
+    if {$name in $slice_instances} {
+      lappend references "\\*$index"
+    }
   }
+  set pattern [string map [list NAMES [join $references |] : $delimiter] {(^|\s)(NAMES):([A-Za-z_]\w*)\[(\d+)\]}]
+  set escaped [regsub -all -line $pattern $text [string map [list : $delimiter] {\1\2:\3\\[\4\\]}] text]
 }
-set pattern [string map [list NAMES [join $references |] : $delimiter] {(^|\s)(NAMES):([A-Za-z_]\w*)\[(\d+)\]}]
-set escaped [regsub -all -line $pattern $text [string map [list : $delimiter] {\1\2:\3\\[\4\\]}] text]
 set top_spef $out_dir/sgm_top_$corner_name.spef
 set channel [open $top_spef w]
 puts -nonewline $channel $text

@@ -40,6 +40,29 @@ def spef_load(args):
     print(f"{count} nets with their capacitance times {args.factor:g}")
 
 
+def spef_drop(args):
+    """Leave out the parasitics of every net that reaches one of the named slice pins."""
+    text = pathlib.Path(args.source).read_text()
+    names = dict(re.findall(r"^\*(\d+)\s+(\S+)\s*$", text.split("*PORTS", 1)[0], re.M))
+    pins = re.compile(args.pins)
+    count = 0
+
+    def drop(block):
+        nonlocal count
+        connections = re.findall(r"^\*I\s+(\S+)", block.group(0), re.M)
+        resolved = [re.sub(r"^\*(\d+)", lambda ref: names.get(ref.group(1), ref.group(0)), pin) for pin in connections]
+        if not any(pins.search(pin.replace("\\", "")) for pin in resolved):
+            return block.group(0)
+        count += 1
+        return ""
+
+    text = re.sub(r"^\*D_NET .*?^\*END\n", drop, text, flags=re.M | re.S)
+    if not count:
+        sys.exit(f"no net reaches {args.pins}")
+    pathlib.Path(args.target).write_text(text)
+    print(f"{count} nets left without parasitics")
+
+
 def clock_delay(args):
     """Put a chain of delay cells into the clock pin of one slice placement."""
     text = pathlib.Path(args.source).read_text()
@@ -124,6 +147,10 @@ def demonstrate(args):
     spef = spef_top / "parasitics" / "slow_1p08V_125C.spef"
     spef_load(argparse.Namespace(source=top / "parasitics" / spef.name, target=spef, pins=r"^u_slice1:chain_in_census",
                                  factor=500.0))
+    drop_top = out / "spef_drop" / "sgm_top"
+    copy_views(top, drop_top)
+    spef_drop(argparse.Namespace(source=top / "parasitics" / spef.name, target=drop_top / "parasitics" / spef.name,
+                                 pins=r"^u_slice2:min_in_left"))
     clock_top = out / "clock_delay" / "sgm_top"
     copy_views(top, clock_top)
     clock_delay(argparse.Namespace(source=top / "layout" / "final.v", target=clock_top / "layout" / "final.v",
@@ -142,6 +169,7 @@ def demonstrate(args):
                       {"HOLD_SLICE_DB": args.hold_slice, "HOLD_TOP_DB": args.hold_top}),
         "good ir": (ir + ["--level", f"sgm_slice={args.ir_slice}"], {}),
         "spef_load": (sta + ["scripts/flat_timing.tcl"], dict(flat, FLAT_TOP_DIR=str(spef_top), FLAT_OUT=str(out / "spef_load"))),
+        "spef_drop": (sta + ["scripts/flat_timing.tcl"], dict(flat, FLAT_TOP_DIR=str(drop_top), FLAT_OUT=str(out / "spef_drop"))),
         "clock_delay": (sta + ["scripts/clock_targets.tcl"],
                         dict(flat, FLAT_TOP_DIR=str(clock_top), FLAT_OUT=str(out / "clock_delay"))),
         "hold_repair": (["openroad", "-threads", "1", "-no_init", "-exit", "scripts/target_faults.tcl"],
@@ -170,7 +198,7 @@ def demonstrate(args):
         results["hold_repair"] = (status, failed, seconds + more)
 
     # verdicts
-    good = {"spef_load": "good flat", "clock_delay": "good clock", "hold_repair": "good hold", "ir_drop": "good ir",
+    good = {"spef_load": "good flat", "spef_drop": "good flat", "clock_delay": "good clock", "hold_repair": "good hold", "ir_drop": "good ir",
             "missing flat": "good flat", "missing clock": "good clock", "missing hold": "good hold", "missing ir": "good ir"}
     faults = 0
     for name, baseline in good.items():

@@ -10,9 +10,22 @@ read_sdc constraints/sgm_slice_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# A hold margin of 0.6 ns at the fast corner takes several delay cells on most register inputs. Without a clock
-# tree the repair stops at its buffer limit (RSZ-0060), and what it inserted up to then is kept.
-if {[catch {repair_timing -hold -hold_margin 0.6 -max_buffer_percent 40} message]} {
-  puts "hold repair stopped: $message"
+# Delay cells named as timing repair names its hold buffers (hold<N>), one on the data input net of each of the
+# first 2,000 registers: about 20,000 um2, which with the slice's own hold buffers passes 10% of its cell area.
+# Repair itself (repair_timing -hold with a wide margin) stopped on the routed database at global-route congestion
+# (GRT-0232) after a few hundred cells.
+set block [ord::get_db_block]
+set added 0
+foreach inst [$block getInsts] {
+  if {$added >= 2000 || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  incr added
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [$net getName] -buffer_name hold[expr {900000 + $added}]
 }
+puts "delay cells added: $added"
 write_db $::env(FAULT_OUT)
