@@ -30,7 +30,8 @@ First round
      - The loop holds exactly two register stages. The left-path parts of
        ``min_*`` and ``nbr_*`` are through paths with budgets.
      - ``boundary`` (random P1 and P2, winners at disparities 7/8, 15/16
-       and 23/24); flat timing of the loop at the slow corner (open).
+       and 23/24); flat timing of the loop at both corners (runs/, F3:
+       cycle A +3.864 ns, cycle B +0.220 ns at the slow corner).
    * - R2
      - At the slow corner cycle A from the farthest lane needs 5.6 ns
        against the 4.0 ns left by a 5.7 ns output delay, and cycle B as

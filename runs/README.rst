@@ -15,7 +15,16 @@ P1    b3653e5   placement         top      +0.530  0        -0.61    not run   n
 R1    88b70f9   sign-off (whole)  slice    +0.121  0        +0.071   0         0         307,971
 R2    ab8eb91   routed, GDS       top      +1.191  0        +0.053   0         0 (router) see record
 R3    f846043   sign-off          top      -0.280  -1.666   -0.007   0         0         274,348 (own cells)
+R4    0417b6a   sign-off (whole)  slice    +0.339  0        +0.075   0         0         303,440
+R5    cabebd1   sign-off (whole)  top      -0.345  -0.866   -0.050   0         13,061    275,322 (own cells)
+R6    see rec.  sign-off (whole)  top      +0.241  0        +0.089   0         0         274,443 (own cells)
+R7    1d26925   sign-off (whole)  top      +0.453  0        +0.030   0         0         274,165 (own cells)
 ===== ========= ================= ======== ======= ======== ======== ========= ========= ===================
+
+From R4 on the RTL is frozen (see below). R4 is ``SIGNOFF PASS``. R6's flow
+is cabebd1 with the timing round and final stage of 1d26925 (record R6).
+R7's verdict with the stale pending rows removed (2482d86) is in the
+sign-off table below.
 
 From R1 on, WNS is the worst setup slack over the slow, typical and fast
 corners after extraction, and hold the worst hold slack over the same
@@ -37,7 +46,35 @@ B2    88b70f9   ``make check`` from a clean checkout, 9 min 10 s: every bench ru
                 and branches 100% at both levels, mutants caught: top 29 of 30 and 18 of 20, slice 29 of 30
                 and 20 of 20; floorplan and scan checks, four-state run and scan shift through all six
                 chains pass
+B3    b1d8824   ``make check`` from a clean clone with an empty HOME (the CI command), 8 min 51 s: passes. Mutants
+                caught: top 29 of 30 and 18 of 20 in control, slice 29 of 30 and 20 of 20 with its own bench;
+                lines covered 100% at both levels, branches 98.1% (slice) and 99.5% (top)
 ===== ========= ================================================================================================
+
+Sign-off verdicts and whole-flow runs:
+
+===== ========= ================================================================================================
+Run   Commit    Result
+===== ========= ================================================================================================
+R4    0417b6a   ``SIGNOFF PASS sgm_slice: 28 passed``
+R7F   2482d86   ``SIGNOFF PASS sgm_top: 31 passed``: the top's run repeated on R7's layout with no pending rows
+F3    60f3ad8   own checks on R4 and R7: flat setup met (+0.220 ns, cycle B), flat hold -0.021 ns on one input
+                port and block skew 0.625 ns (limit 0.6) at the slow corner; the rest pass (record F3)
+M1    9f7a693   ``make signoff`` from a clean clone, empty HOME, 95.5 min: the slice rebuilt bit for bit (every
+                figure equal to R4's, ``record`` 14 of 14) and ``SIGNOFF PASS``; the top rebuilt equal to R5
+                and failed as R5; the recipe then stopped before the own checks (it now runs them all)
+===== ========= ================================================================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1ffb760 (``sgm_min_select`` in generate
+loops), the last RTL change. The changes that led to it answer the
+reports of R3 and F2: the six-bit path-cost ports (the constant bits
+without Liberty arcs failed ``crossings`` and ``constrained``) and the
+one-level minimum of cycle A (-0.280 ns through the slice's model,
++0.044 ns flat). Every run from R4 on is built from this RTL. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 Records
 -------
@@ -49,3 +86,7 @@ Records
 * `F1: flat timing and clock targets on R1 and R2 <f1_flat.rst>`_
 * `R3: the top rebuilt with scan chains, and its sign-off run <r3_top_rebuilt.rst>`_
 * `F2: flat timing, clock targets and IR drop on R1 and R3 <f2_flat.rst>`_
+* `R4: the slice rebuilt on the last RTL changes, SIGNOFF PASS <r4_slice.rst>`_
+* `R5: the top on the routed slice's views <r5_top.rst>`_
+* `R6 and R7: per-corner parasitics, SRAM read buffers, antenna round last <r6_r7_top.rst>`_
+* `F3: flat timing, clock targets, hold buffers and IR drop on R4 and R7 <f3_flat.rst>`_

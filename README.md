@@ -8,7 +8,7 @@ directions, a 5 x 5 census and a 3 x 3 median. The design is one top level,
 `sgm_top`, and four placements of one hardened slice, `sgm_slice`, with 19
 two-port 1024 x 32 SRAMs in all.
 
-![Top level after routing (run R3)](runs/pictures/sgm_top_routed.png)
+![Top level after routing (run R7)](runs/pictures/sgm_top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -16,36 +16,37 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Status
 
-The RTL, the reference model, both benches, the constraints of both modes,
-and the flow from synthesis to a routed layout and GDS at both levels are
-in place. The slice has been through a whole `signoff run`, which leaves
-one item open (gate-level simulation of the synthesized netlist, whose
-ports are split into bits). The top level has been through every group,
-passes DRC and LVS, and fails eight checks, among them setup by 0.28 ns on the
-left-path loop through the slice's Liberty model and a few slew,
-capacitance, hold and routing misses. The design is **not signed off**.
-Every open item stands in `signoff/pending` with its figure and cause.
+The RTL is frozen at commit 1ffb760 (see runs/README.rst); every run from
+R4 on is built from it. **Both levels are signed off**: `SIGNOFF PASS
+sgm_slice` (run R4) and `SIGNOFF PASS sgm_top: 31 passed` (run R7F, the top
+placed on the routed slice's views). Two of the project's own targets,
+measured on the flat design, are missed (run F3): block-wide clock skew at
+the slow corner is 0.625 ns against 0.6, and hold on one input port misses
+by 21 ps when the port's budget counts from a mean arrival that takes in
+the slices' registers. Both stand in `signoff/pending`. `make signoff` has
+run from a clean clone (run M1) and rebuilt the slice bit for bit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput within a frame | at least 998 pixels per 1,000 cycles | 1000 | B2 (bench `workload`) |
+| Throughput within a frame | at least 998 pixels per 1,000 cycles | 1000 | R7 (bench `workload`) |
 | Flush after a 512-wide frame | 2 x (3W + 3) = 3,078 cycles | 3,078 | B2 (bench `wide`) |
-| Lines and branches covered | at least 90% | 100% and 100% at both levels | B2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 97% and 90%, slice 97% and 100% | B2 |
-| Slice setup and hold, every corner and mode | met | setup +0.121 ns, hold +0.071 ns | R1 (sign-off) |
-| Slice utilization (plan's definition, own check) | 52%, within 50 to 54% | 52.2% routed | R1 |
-| Slice DRC, LVS, antennas | clean | clean | R1 (sign-off) |
-| Slice IR drop | at most 1.5% | 0.071% | R1 (sign-off) |
-| Slice clock latency and skew | 5.1 ns, 0.6 ns | 2.30 ns, 0.33 ns | R1 (sign-off) |
-| Tap arrivals of the H-tree | within 100 ps, both corners | 0 ps slow, 0 ps fast | R3 (flow, extracted) |
-| Top setup and hold, every corner and mode | met | setup -0.280 ns slow, hold -0.007 ns fast | R3 (sign-off) |
-| Flat setup and hold across the levels | met | setup +0.044 ns, hold -0.007 ns fast | F2 |
-| Insertion delay, block-wide skew (flat) | 5.1 ns, 0.6 ns | 3.39 ns, 0.56 ns slow; 1.48, 0.27 fast | F2 |
-| Static IR drop per rail, slice plus top | 1.5% each, 3% summed | VDD 0.07% + 0.18% = 0.25% | F2 |
-| Hold buffers (own script) | under 10% of cell area | slice 4.9%, top 1.7%, die 4.4% | R1, R3 |
+| Lines and branches covered | at least 90% | lines 100% at both levels; branches 98.1% slice, 99.5% top | R4, R7 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 97% and 90%, slice 97% and 100% (own benches) | R4, R7 |
+| Slice setup and hold, every corner and mode | met | setup +0.339 ns slow, hold +0.075 ns fast | R4 (sign-off) |
+| Slice utilization (plan's definition) | 52%, within 50 to 54% | 51.5% routed | R4 |
+| Slice DRC, LVS, antennas | clean | clean | R4 (sign-off) |
+| Slice IR drop | at most 1.5% | 0.082% | R4 (sign-off) |
+| Slice clock latency and skew | 5.1 ns, 0.6 ns | 2.24 ns, 0.26 ns | R4 (sign-off) |
+| Tap arrivals of the H-tree | within 100 ps, both corners | 1 ps slow, 0 ps fast | R7 (flow, extracted) |
+| Top setup and hold, every corner and mode | met | setup +0.453 ns slow, hold +0.030 ns fast | R7F (sign-off) |
+| Top DRC, LVS, antennas | clean | clean (slices and SRAMs as black boxes in LVS) | R7F (sign-off) |
+| Top IR drop | at most 1.5% | 0.085% | R7F (sign-off) |
+| Flat setup and hold across the levels | met | setup +0.220 ns; hold **-0.021 ns** fast on input port `pix_data[8]` | F3 |
+| Insertion delay, block-wide skew (flat) | 5.1 ns, 0.6 ns | 3.47 ns, **0.625 ns** slow; 1.47 ns, 0.25 ns fast | F3 |
+| Static IR drop per rail, slice plus top | 1.5% each, 3% summed | VDD 0.064% + 0.075% = 0.139%, VSS 0.166% | F3 |
+| Hold buffers (own script) | under 10% of cell area | slice 3.5%, top 1.6%, die 3.2% | F3 |
 | Die aspect, vertical channel | 1.3, 50 um | 1.22, 48 um | P1 |
-| Slice cells (buffers and ties aside) | planned 15,000 | 11,799 with `LANES` = 8 | P1 |
-| Top DRC and LVS | clean | clean (slices and SRAMs as black boxes, density not checked) | R3 (sign-off) |
+| Slice cells (buffers and ties aside) | planned 15,000 | 11,823 with `LANES` = 8 | R4 |
 
 Runs are described in [runs/README.rst](runs/README.rst), which names the
 commit that made each figure.
