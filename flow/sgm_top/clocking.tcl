@@ -316,6 +316,36 @@ proc match_branch_latency {refresh} {
   }
   set step 0.15
   set added 0
+
+  # A branch later than its target gives back the delay buffers nearest the branch buffer. The placement
+  # estimates that the tree stage matched on read the branch 0.2 ns early at the slow corner (R7), which put the
+  # top's registers after the slices' and the block's skew over 0.6 ns in flat timing.
+  set removed 0
+  while {$arrival - $target > $step / 2 && $removed < 24} {
+    set head [$top_branch findITerm X]
+    set first_net [$head getNet]
+    set loads [lsearch -all -inline -not [$first_net getITerms] $head]
+    set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+    if {$buffer eq "NULL" || ![string match ${prefix}delay_* [$buffer getName]]} {
+      break
+    }
+    set out_net [[$buffer findITerm X] getNet]
+    foreach object [list $top_branch $buffer $first_net $out_net] {
+      $object setDoNotTouch 0
+    }
+    $head disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $first_net
+    $head connect $out_net
+    $top_branch setDoNotTouch 1
+    incr removed
+    uplevel #0 $refresh
+    set previous $arrival
+    set arrival [mean_arrival $sinks slow]
+    set step [expr {$previous - $arrival}]
+    puts [format "latency match: %d buffer(s) removed, branch %.3f ns" $removed $arrival]
+  }
+
   while {$target - $arrival > $step / 2 && $added < 24} {
     set net [odb::dbNet_create $block ${prefix}delay_net_$index]
     $net setSigType CLOCK
