@@ -60,6 +60,25 @@ if {!$missed} {
 
 remove_fillers
 global_route -start_incremental
+
+# Output port buffers drive the wire to their pin, up to a millimetre down the channel, and repair leaves them
+# alone: R8 kept a drive-1 buffer on disp_data[2] at 316 fF against its 300. Each goes to drive 4, as the slice's
+# output buffers do.
+set sized 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$term getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      replace_cell [$inst getName] sg13g2_buf_4
+      incr sized
+    }
+  }
+}
+puts "closing round: $sized output port buffer(s) sized to drive 4"
 repair_design -slew_margin 20 -cap_margin 20
 # The flow's and the sign-off tool's extractions differ in detail, and R3's fast-corner hold differed by 60 ps
 # between them, so this round keeps 0.1 ns.
