@@ -19,6 +19,8 @@ R4    0417b6a   sign-off (whole)  slice    +0.339  0        +0.075   0         0
 R5    cabebd1   sign-off (whole)  top      -0.345  -0.866   -0.050   0         13,061    275,322 (own cells)
 R6    see rec.  sign-off (whole)  top      +0.241  0        +0.089   0         0         274,443 (own cells)
 R7    1d26925   sign-off (whole)  top      +0.453  0        +0.030   0         0         274,165 (own cells)
+R8    228ce96   sign-off          top      met     0        met      0         n/a       see record R8
+R9    9731571   sign-off (whole)  top      +0.469  0        +0.100   0         0         274,989 (own cells)
 ===== ========= ================= ======== ======= ======== ======== ========= ========= ===================
 
 From R4 on the RTL is frozen (see below). R4 is ``SIGNOFF PASS``. R6's flow
@@ -60,6 +62,11 @@ R4    0417b6a   ``SIGNOFF PASS sgm_slice: 28 passed``
 R7F   2482d86   ``SIGNOFF PASS sgm_top: 31 passed``: the top's run repeated on R7's layout with no pending rows
 F3    60f3ad8   own checks on R4 and R7: flat setup met (+0.220 ns, cycle B), flat hold -0.021 ns on one input
                 port and block skew 0.625 ns (limit 0.6) at the slow corner; the rest pass (record F3)
+M2    60f3ad8   ``make signoff`` from a clean clone, empty HOME, 84 min, every step run: slice and top rebuilt
+                equal to R4 and R7 (every figure), ``SIGNOFF PASS sgm_slice``; the top failed only on the
+                pending rows of that commit, and the own checks gave F3's figures exactly
+R9    9731571   ``SIGNOFF PASS sgm_top: 30 passed`` (with ``--record``); the layout that the README's table names
+F4    9731571   own checks on R4 and R9: every item passes (flat hold +0.075 ns, block skew 0.491 ns slow)
 M1    9f7a693   ``make signoff`` from a clean clone, empty HOME, 95.5 min: the slice rebuilt bit for bit (every
                 figure equal to R4's, ``record`` 14 of 14) and ``SIGNOFF PASS``; the top rebuilt equal to R5
                 and failed as R5; the recipe then stopped before the own checks (it now runs them all)
@@ -90,3 +97,4 @@ Records
 * `R5: the top on the routed slice's views <r5_top.rst>`_
 * `R6 and R7: per-corner parasitics, SRAM read buffers, antenna round last <r6_r7_top.rst>`_
 * `F3: flat timing, clock targets, hold buffers and IR drop on R4 and R7 <f3_flat.rst>`_
+* `R8, R9 and F4: the branch matched on extracted wires, output buffers at drive 4 <r8_r9_top.rst>`_

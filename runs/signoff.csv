@@ -13,16 +13,16 @@ sgm_slice,timed_endpoints,10498
 sgm_slice,wire_length_um,1.10997e+06
 sgm_top,bench_cycles,4985
 sgm_top,bench_pixels_per_kcycle,1000
-sgm_top,cell_area_um2,274165
+sgm_top,cell_area_um2,274989
 sgm_top,core_area_um2,8.62046e+06
 sgm_top,die_area_um2,8.66546e+06
 sgm_top,excepted_endpoints,214
 sgm_top,exceptions,12
-sgm_top,hold_slack_ns,0.030496
+sgm_top,hold_slack_ns,0.099664
 sgm_top,max_delays_ns,62.5
 sgm_top,period_ns,10
-sgm_top,power_mw,312.575
-sgm_top,setup_slack_ns,0.452683
+sgm_top,power_mw,312.576
+sgm_top,setup_slack_ns,0.469322
 sgm_top,synth_cells,13464
 sgm_top,timed_endpoints,11201
-sgm_top,wire_length_um,1.0708e+06
+sgm_top,wire_length_um,1.07083e+06
