@@ -11,7 +11,7 @@ include scripts/targets.mk
 
 SIGNOFF_OUT := build/signoff-only
 
-.PHONY: check ci-check pictures antenna-strict views views-faults model-test vectors vectors-check bench function-slice function-top early-slice early-top ci-flow ci-own signoff
+.PHONY: check ci-check pictures antenna-strict release views views-faults model-test vectors vectors-check bench function-slice function-top early-slice early-top ci-flow ci-own signoff
 
 # model and vectors
 model-test:
@@ -79,6 +79,22 @@ views: slice-gds slice-views top-final top-views
 	scripts/check_views.sh sgm_slice $(SLICE_VIEWS) $(SLICE)/6_final.gds "sgm_slice.sdc sgm_slice_shift.sdc" || status=1; \
 	scripts/check_views.sh sgm_top $(TOP_VIEWS_DIR) $(TOP)/6_final.gds "sgm_top_func.sdc sgm_top_shift.sdc" \
 	  $(SLICE_VIEWS) || status=1; \
+	exit $$status
+
+# The release: every level to GDS with sign-off and the own checks, every hand-off view, then sign-off's release
+# bars at both levels side by side. Every step runs before the target fails.
+release:
+	@status=0; \
+	$(MAKE) signoff || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run signoff/sgm_slice.toml --release --out build/signoff-release/sgm_slice \
+	  > build/release_sgm_slice.log 2>&1 & slice=$$!; \
+	signoff run signoff/sgm_top.toml --release --out build/signoff-release/sgm_top \
+	  > build/release_sgm_top.log 2>&1 & top=$$!; \
+	wait $$slice || status=1; \
+	wait $$top || status=1; \
+	tail -n 1 build/release_sgm_slice.log build/release_sgm_top.log; \
+	if [ $$status != 0 ]; then echo "make release: a step above failed"; fi; \
 	exit $$status
 
 # The views check on a bad copy of the top's views (after make views)

@@ -53,6 +53,8 @@ top-global-place`` places the top on the slice's power-grid abstract and
 a model of the placed slice instead, which is how CI runs it; figures from
 such a top are estimates. ``make signoff`` builds both levels from a clean
 checkout and runs the sign-off tool and the project's own checks on them.
+``make release`` runs ``make signoff`` and ``make views`` and then the
+sign-off tool with its release bars (``--release``) at both levels.
 
 Every port of the top meets one buffer (``sg13g2_buf_1`` to ``_buf_4``)
 between the pin and the logic, and every slice port likewise meets one

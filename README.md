@@ -84,6 +84,7 @@ the strict antenna deck above stands in.
     make slice-gds slice-views   # slice: synthesis to routed layout, GDS and hand-off views
     make top-final      # top: on the routed slice's views, H-tree, trees, routing, closing round and GDS
     make signoff        # both levels from a clean checkout, then the sign-off tool and the own checks (hours)
+    make release        # make signoff, then make views, then the sign-off tool's release bars at both levels
     make views          # every hand-off view of both levels (GDS, LEF, Liberty and SPEF at three corners, netlist, SDCs), checked
     make antenna-strict # the strict antenna deck on the routed top with slices and SRAMs merged (part of make signoff)
 
