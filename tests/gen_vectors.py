@@ -38,7 +38,7 @@ class Case:
     name: str
     seed: int
     frames: list
-    alternative: bool = False
+    raced_from: int = None
 
 
 # Images
@@ -201,6 +201,15 @@ def boundary_frames():
     return frames
 
 
+def settings_frames():
+    """Two frames set up well ahead, then raced frames whose penalties alternate."""
+    frames = [Frame(32, 8, 3, 20), Frame(24, 8, 7, 20)]
+    for index in range(26):
+        p1, p2 = (12, 28) if index % 2 == 0 else (2, 9)
+        frames.append(Frame(24, 8, p1, p2))
+    return frames
+
+
 RUNS = [
     Case("workload", 1001, [Frame(64, 16, 3, 20), Frame(64, 16, 3, 20)]),
     Case("wide", 1002, [Frame(1000, 4, 4, 24)]),
@@ -209,8 +218,7 @@ RUNS = [
     Case("rst_core", 1005, [Frame(32, 8, 6, 22), Frame(32, 8, 6, 22)]),
     Case("rst_fabric", 1006, [Frame(32, 8, 2, 26), Frame(32, 8, 9, 15)]),
     Case("cdc_reset", 1007, [Frame(24, 6, 4, 18), Frame(24, 6, 10, 25), Frame(24, 6, 1, 30)]),
-    Case("settings_change", 1008,
-         [Frame(32, 8, 3, 20), Frame(24, 8, 7, 20), Frame(24, 8, 12, 28)], alternative=True),
+    Case("settings_change", 1008, settings_frames(), raced_from=2),
     Case("backpressure", 1009, [Frame(24, 6, 3, 20)]),
     Case("penalties", 1010, [Frame(32, 8, 0, 0), Frame(32, 8, 31, 31), Frame(32, 8, 20, 5)]),
     Case("sizes", 1011, [Frame(16, 4, 3, 20), Frame(8, 2, 3, 20), Frame(17, 5, 3, 20)]),
@@ -249,18 +257,32 @@ def generate(case):
     write_words(folder / "pixels.hex", pixels, 4)
     write_words(folder / "disp.hex", expected, 4)
 
-    # last frame taken with the settings of the frame before it
-    if case.alternative:
-        last = case.frames[-1]
-        before = case.frames[-2]
-        alternative = expected[:len(expected) - len(streams[-1])]
-        alternative += model.stream_disparities(streams[-1], before.width, before.height,
-                                                before.p1, before.p2)
+    # Raced frames may take the settings of the frame before them instead of their own, but
+    # never a mix of the two. We check that each mix would show in the disparities.
+    if case.raced_from is not None:
+        alternative = []
+        changed = 0
+        base = 0
+        for index, (frame, words) in enumerate(zip(case.frames, streams)):
+            own = expected[base:base + len(words)]
+            base += len(words)
+            if index < case.raced_from:
+                alternative += own
+                continue
+            before = case.frames[index - 1]
+            size = model.clamp_size(before.width, before.height)
+            assert size == model.clamp_size(frame.width, frame.height), f"{case.name}: raced frame {index} changes size"
+            taken = model.stream_disparities(words, *size, before.p1, before.p2)
+            alternative += taken
+            changed += sum(a != b for a, b in zip(own, taken))
+            for p1, p2 in ((frame.p1, before.p2), (before.p1, frame.p2)):
+                if (p1, p2) in ((frame.p1, frame.p2), (before.p1, before.p2)):
+                    continue
+                mix = model.stream_disparities(words, *size, p1, p2)
+                assert mix != own and mix != taken, f"{case.name}: frame {index} hides the mix P1 {p1}, P2 {p2}"
         write_words(folder / "disp_alt.hex", alternative, 4)
-        changed = sum(a != b for a, b in zip(alternative, expected))
-        print(f"  {case.name}: disp_alt differs from disp in {changed} of {len(streams[-1])} "
-              f"words of the last frame ({last.width} x {last.height} taken as "
-              f"{before.width} x {before.height})")
+        print(f"  {case.name}: disp_alt differs from disp in {changed} words of frames {case.raced_from} "
+              f"to {len(case.frames) - 1}")
 
     return len(pixels), expected
 
