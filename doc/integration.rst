@@ -288,17 +288,21 @@ Known characteristics
 - Every flip-flop of the kit has a reset pin, so each reset-less data
   flip-flop has its own tie cell: 3,424 ties, 8.2% of a slice's cell area
   (M4).
-- Three mutants of sign-off's draw stay uncaught because no input
-  sequence at the ports can show them, and sign-off does not prove them
-  equivalent. In the slice, the vertical path clamps the stored offset to
-  ``p2_s5``, but every stored offset was already limited to the same
-  frame's P2 when it was written, and row 0 forces the offsets to 0. At
-  the top, the frame-first qualifiers of ``p2_s2`` in ``u_slice1`` and
-  ``p2_s9`` in ``u_slice2`` never matter. The top changes ``cfg_p1`` and
-  ``cfg_p2`` only when a frame's first pixel is accepted, which comes at
-  least 2 x (W + 1) slots after the slot of the previous frame's last
-  centre and long before the new frame's first centre, so every copy
-  holds the frame's value whichever cycles load it.
+- Three mutants of sign-off's draw stay uncaught. By the argument below
+  no input sequence at the ports can show them. This rests on reasoning,
+  on coverage and on simulation, not on a proof, and sign-off does not
+  prove them equivalent. In the slice, the vertical path clamps the
+  stored offset to ``p2_s5``, but every stored offset was already limited
+  to the same frame's P2 when it was written, and row 0 forces the
+  offsets to 0. The clamp's selecting arm is never reached in the slice
+  bench (branch coverage). At the top, the frame-first qualifiers of
+  ``p2_s2`` in ``u_slice1`` and ``p2_s9`` in ``u_slice2`` never matter.
+  The top changes ``cfg_p1`` and ``cfg_p2`` only when a frame's first
+  pixel is accepted, which comes at least 2 x (W + 1) slots after the
+  slot of the previous frame's last centre and long before the new
+  frame's first centre, so every copy holds the frame's value whichever
+  cycles load it. With either mutant applied to a copy of the RTL, every
+  top bench run still passes.
 - Estimates: the kit's extraction rules are nominal; sign-off and the
   flow take the slow and fast corners' wire capacitance as 1.12 and 0.88
   times it. The SRAM's views are the kit's own at each corner.
