@@ -5,6 +5,10 @@ This note is for the chip team that places ``sgm_top`` in the SoC. The
 ports, registers and resets are specified in the interface document, and
 the plan gives the floorplan and clocking.
 
+It describes Release 1.0, commit 65307de. Every figure below comes from
+M5, the release run, which rebuilt both levels from a clean clone of that
+commit (see the runs' record).
+
 Hand-off views
 --------------
 
@@ -43,7 +47,7 @@ top's model is written on the slices' Liberty views at the same corner
 (not flat), with the propagated clock trees, so its setup and hold arcs
 and its clock-to-output delays carry the trees' latency as built (for
 example ``disp_valid`` at 3.97 ns from ``clk`` at the slow corner with no
-load, M4's layout). Each LEF abstract blocks every layer that its level
+load, M5's layout). Each LEF abstract blocks every layer that its level
 uses, so a level above routes around it and joins only its pins; the
 top's supply pins are on TopMetal2, the slice's on TopMetal1.
 
@@ -69,7 +73,7 @@ clock-to-output delays and hides hold misses at the top.
 Pins and port budgets
 ---------------------
 
-The pins of ``sgm_top`` (M4's LEF abstract, 3,256.32 x 2,661.12 um) lie on
+The pins of ``sgm_top`` (M5's LEF abstract, 3,256.32 x 2,661.12 um) lie on
 two edges. South, in the vertical channel: ``pix_data``, ``pix_valid``,
 ``pix_ready``, ``disp_data``, ``disp_valid``, ``disp_ready``, ``clk`` and
 ``rst_n`` (38 pins, on Metal2 and Metal4). West, beside the band: the
@@ -78,7 +82,7 @@ AHB-Lite slave (``ahb_*``), ``hclk``, ``hresetn``, ``scan_en``,
 Metal5). The supply pins are on TopMetal2.
 
 Each budget is the delay outside the top, counted from the mean clock
-arrival at the registers, as timed by sign-off (M4: met at every corner in
+arrival at the registers, as timed by sign-off (M5: met at every corner in
 both modes):
 
 ================================================ ========== ====================
@@ -140,7 +144,7 @@ latency matches a slice's internal insertion delay, so that the whole die
 shares one latency. ``hclk`` enters on the west edge and has a tree of its
 own.
 
-The tap arrivals at M4's final layout (flow, extracted; the slices'
+The tap arrivals at M5's final layout (flow, extracted; the slices'
 internal trees follow each tap):
 
 =========== ======== =========== =========== ========= ========= =========
@@ -153,7 +157,7 @@ u_slice3    MX       1,523.04    1,580.54    1,706.4   0.979     0.412
 spread                                                 0.003     0.001
 =========== ======== =========== =========== ========= ========= =========
 
-Flat, over every flip-flop and SRAM clock pin of the die (M4,
+Flat, over every flip-flop and SRAM clock pin of the die (M5,
 ``make clock-targets``): insertion delay up to 3.28 ns and block-wide skew
 0.45 ns at the slow corner, 1.40 ns and 0.18 ns at the fast corner (limits
 5.1 ns and 0.6 ns).
@@ -190,7 +194,7 @@ all four placements, each placement with the slice's own parasitics and
 the top's parasitics for the wires between them, and times each mode's
 SDC at the slow and the fast corner in a session of its own. A group is
 every path through its slice pins; the census chain and the neighbour
-buses are named at the receiving slice. Worst slack in ns on M4's layout:
+buses are named at the receiving slice. Worst slack in ns on M5's layout:
 
 ============ ========== ========= ========== =========
 Group (func) Setup slow Hold slow Setup fast Hold fast
@@ -243,11 +247,11 @@ The top's grid is on TopMetal2 and is fed at the east and west ends of its
 straps. Each slice takes its supply on TopMetal1 pins from the top's
 grid, and its SRAMs through Metal5 straps across their Metal4 supply pins.
 The static IR-drop limit of 3% per rail is split as 1.5% in the slice and
-1.5% at the top; on M4, 0.064% + 0.074% on VDD and 0.082% + 0.087% on VSS
+1.5% at the top; on M5, 0.064% + 0.074% on VDD and 0.082% + 0.087% on VSS
 (sign-off's static analysis of each level with ideal supplies at its
 supply pins). The die draws 312.4 mW
 on the top bench's workload at the typical corner (sign-off's figure on
-M4, of which 291.7 mW in the slices and SRAMs as macros); a slice alone
+M5, of which 291.7 mW in the slices and SRAMs as macros); a slice alone
 draws 65.4 mW on the slice bench's workload.
 
 Antennas
@@ -281,13 +285,13 @@ Known characteristics
 
 - The slice's input pins carry the wire to their port buffers, which sit
   in the pin column but not under the pin row: up to 0.32 pF
-  (``nbr_hi_in_offset[4]`` in M4's slow view). The top's flow buffers
+  (``nbr_hi_in_offset[4]`` in M5's slow view). The top's flow buffers
   each slice input. Pulling the buffers under the pins overflowed the
   slice's global route (Metal3 is the band's only horizontal signal
   layer), so that was not kept.
 - Every flip-flop of the kit has a reset pin, so each reset-less data
   flip-flop has its own tie cell: 3,424 ties, 8.2% of a slice's cell area
-  (M4).
+  (M5).
 - Three mutants of sign-off's draw stay uncaught. By the argument below
   no input sequence at the ports can show them. This rests on reasoning,
   on coverage and on simulation, not on a proof, and sign-off does not
@@ -303,9 +307,13 @@ Known characteristics
   frame's first centre, so every copy holds the frame's value whichever
   cycles load it. With either mutant applied to a copy of the RTL, every
   top bench run still passes.
+- Neither level carries metal or Activ density fill, only filler cells.
+  Sign-off's DRC did not check density, and for a release of over 10,000
+  cells it leaves the kit's extra rules out (M5, both levels). Fill and
+  the density check are left to the chip's assembly.
 - Estimates: the kit's extraction rules are nominal; sign-off and the
   flow take the slow and fast corners' wire capacitance as 1.12 and 0.88
   times it. The SRAM's views are the kit's own at each corner.
-- The thinnest margins of M4: flat cycle B +0.347 ns (slow), fast-corner
+- The thinnest margins of M5: flat cycle B +0.347 ns (slow), fast-corner
   hold +0.078 ns inside the slice, +0.082 ns across the slice boundary on
   ``cost_sum``.

@@ -354,7 +354,7 @@ slices that is 56,989 cells before the clock trees and repair, and about
 every flip-flop of the kit has a reset pin, so each data register without
 a reset holds its pin high with a tie cell.
 
-As built (run M4, sign-off's counts), the planned size is corrected to
+As built (run M5, sign-off's counts), the planned size is corrected to
 what ``LANES`` = 8 gives; nothing is padded and no function is cut:
 
 =============================== =============== =============== ==============

@@ -6,27 +6,29 @@ records use. Timing is at the slow corner (1.08 V, 125 C) with 5% derates
 and 0.3 ns of setup uncertainty, and with ideal clocks before the clock
 tree. Hold before the clock tree is shown for completeness only.
 
-===== ========= ================= ======== ======= ======== ======== ========= ========= ===================
-Run   Commit    Stage reached     Level    WNS ns  TNS ns   Hold ns  Overflow  DRC       Cell area um2
-===== ========= ================= ======== ======= ======== ======== ========= ========= ===================
-P1    b3653e5   placement         slice    +0.576  0        -0.69    not run   not run   271,808
-P1    b3653e5   global route      slice    -0.045  -0.05    not run  0         not run   271,808
-P1    b3653e5   placement         top      +0.530  0        -0.61    not run   not run   246,628 (own cells)
-R1    88b70f9   sign-off (whole)  slice    +0.121  0        +0.071   0         0         307,971
-R2    ab8eb91   routed, GDS       top      +1.191  0        +0.053   0         0 (router) see record
-R3    f846043   sign-off          top      -0.280  -1.666   -0.007   0         0         274,348 (own cells)
-R4    0417b6a   sign-off (whole)  slice    +0.339  0        +0.075   0         0         303,440
-R5    cabebd1   sign-off (whole)  top      -0.345  -0.866   -0.050   0         13,061    275,322 (own cells)
-R6    see rec.  sign-off (whole)  top      +0.241  0        +0.089   0         0         274,443 (own cells)
-R7    1d26925   sign-off (whole)  top      +0.453  0        +0.030   0         0         274,165 (own cells)
-R8    228ce96   sign-off          top      met     0        met      0         n/a       see record R8
-R9    9731571   sign-off (whole)  top      +0.469  0        +0.100   0         0         274,989 (own cells)
-M3    f904f65   sign-off (whole)  slice    +0.300  0        +0.078   0         0         303,386
-M3    f904f65   sign-off (whole)  top      +0.527  0        +0.096   0         0         274,196 (own cells)
-M3X   bb8949d   sign-off (whole)  top      +0.669  0        +0.101   0         0         274,540 (own cells)
-M4    04de9e2   sign-off (whole)  slice    +0.300  0        +0.078   0         0         303,386
-M4    04de9e2   sign-off (whole)  top      +0.669  0        +0.101   0         0         274,540 (own cells)
-===== ========= ================= ======== ======= ======== ======== ========= ========= ===================
+===== ========= ================= ======== ======= ======== ======== ========= ========== ===================
+Run   Commit    Stage reached     Level    WNS ns  TNS ns   Hold ns  Overflow  DRC        Cell area um2
+===== ========= ================= ======== ======= ======== ======== ========= ========== ===================
+P1    b3653e5   placement         slice    +0.576  0        -0.69    not run   not run    271,808
+P1    b3653e5   global route      slice    -0.045  -0.05    not run  0         not run    271,808
+P1    b3653e5   placement         top      +0.530  0        -0.61    not run   not run    246,628 (own cells)
+R1    88b70f9   sign-off (whole)  slice    +0.121  0        +0.071   0         0          307,971
+R2    ab8eb91   routed, GDS       top      +1.191  0        +0.053   0         0 (router)  see record
+R3    f846043   sign-off          top      -0.280  -1.666   -0.007   0         0          274,348 (own cells)
+R4    0417b6a   sign-off (whole)  slice    +0.339  0        +0.075   0         0          303,440
+R5    cabebd1   sign-off (whole)  top      -0.345  -0.866   -0.050   0         13,061     275,322 (own cells)
+R6    see rec.  sign-off (whole)  top      +0.241  0        +0.089   0         0          274,443 (own cells)
+R7    1d26925   sign-off (whole)  top      +0.453  0        +0.030   0         0          274,165 (own cells)
+R8    228ce96   sign-off          top      met     0        met      0         n/a        see record R8
+R9    9731571   sign-off (whole)  top      +0.469  0        +0.100   0         0          274,989 (own cells)
+M3    f904f65   sign-off (whole)  slice    +0.300  0        +0.078   0         0          303,386
+M3    f904f65   sign-off (whole)  top      +0.527  0        +0.096   0         0          274,196 (own cells)
+M3X   bb8949d   sign-off (whole)  top      +0.669  0        +0.101   0         0          274,540 (own cells)
+M4    04de9e2   sign-off (whole)  slice    +0.300  0        +0.078   0         0          303,386
+M4    04de9e2   sign-off (whole)  top      +0.669  0        +0.101   0         0          274,540 (own cells)
+M5    65307de   sign-off (whole)  slice    +0.300  0        +0.078   0         0          303,386
+M5    65307de   sign-off (whole)  top      +0.669  0        +0.101   0         0          274,540 (own cells)
+===== ========= ================= ======== ======= ======== ======== ========= ========== ===================
 
 From R4 on the RTL is frozen (see below). R4 is ``SIGNOFF PASS``. R6's flow
 is cabebd1 with the timing round and final stage of 1d26925 (record R6).
@@ -56,6 +58,9 @@ B2    88b70f9   ``make check`` from a clean checkout, 9 min 10 s: every bench ru
 B3    b1d8824   ``make check`` from a clean clone with an empty HOME (the CI command), 8 min 51 s: passes. Mutants
                 caught: top 29 of 30 and 18 of 20 in control, slice 29 of 30 and 20 of 20 with its own bench;
                 lines covered 100% at both levels, branches 98.1% (slice) and 99.5% (top)
+B4    65307de   ``make check`` from a clean clone with an empty HOME (the CI command), 8 min 24 s: passes. Mutants
+                caught: top 29 of 30 and 19 of 20 in control (the ``settings_change`` case now catches the
+                pending P1 load), slice 29 of 30 and 20 of 20
 ===== ========= ================================================================================================
 
 Sign-off verdicts and whole-flow runs:
@@ -88,6 +93,10 @@ M4    04de9e2   ``make signoff`` from a clean clone, empty HOME, 85 min, exit 0:
 V1    31670b2   on M4's layouts: ``make views`` builds every hand-off view of both levels and each loads;
                 ``signoff run --release``: ``SIGNOFF PASS sgm_slice: 30 passed`` and ``SIGNOFF PASS sgm_top:
                 31 passed`` (lock included). A preview on an earlier clean clone's build, not a release run
+M5    65307de   Release 1.0: ``make release`` from a clean clone, empty HOME, 103 min, exit 0. ``SIGNOFF PASS
+                sgm_slice: 30 passed`` and ``SIGNOFF PASS sgm_top: 31 passed`` (lock, goals and record included)
+                in ``make signoff`` and again with ``--release``; every own check, the strict antenna deck and
+                the views check pass; layouts equal to M4's (record M5)
 ===== ========= ================================================================================================
 
 RTL freeze
@@ -117,3 +126,4 @@ Records
 * `F3: flat timing, clock targets, hold buffers and IR drop on R4 and R7 <f3_flat.rst>`_
 * `R8, R9 and F4: the branch matched on extracted wires, output buffers at drive 4 <r8_r9_top.rst>`_
 * `A1, M3, M3X and M4: antennas inside the SRAMs, the extracted rounds' buffers, the head from a clean clone <m3_m4.rst>`_
+* `M5: the release run of Release 1.0 <m5_release.rst>`_

@@ -8,27 +8,66 @@ directions, a 5 x 5 census and a 3 x 3 median. The design is one top level,
 `sgm_top`, and four placements of one hardened slice, `sgm_slice`, with 19
 two-port 1024 x 32 SRAMs in all.
 
-![Top level after routing (run M4)](runs/pictures/sgm_top_routed.png)
+![Top level after routing (run M5, Release 1.0)](runs/pictures/sgm_top_routed.png)
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput within a frame | at least 998 pixels per 1,000 cycles | 1000 | M5 (bench `workload`) |
+| Flush after a 512-wide frame | 2 x (3W + 3) = 3,078 cycles | 3,078 | B2 (bench `wide`) |
+| Lines and branches covered | at least 90% | lines 100% at both levels; branches 98.1% slice, 99.5% top | M5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 97% and 95%, slice 97% and 100% (own benches) | M5 |
+| Outline (die area) | slice at most 1,724,100 um2, top at most 8,665,500 um2 | 1,724,025 and 8,665,458 um2 | M5 (sign-off `goals`) |
+| Slice setup and hold, every corner and mode | met | setup +0.300 ns slow, hold +0.078 ns fast | M5 (sign-off) |
+| Slice utilization (plan's definition) | 52%, within 50 to 54% | 51.45% routed | M5 |
+| Slice DRC, LVS, antennas | clean | clean | M5 (sign-off) |
+| Slice IR drop | at most 1.5% | 0.082% | M5 (sign-off) |
+| Slice clock latency and skew | 5.1 ns, 0.6 ns | 2.24 ns, 0.25 ns | M5 (sign-off) |
+| Tap arrivals of the H-tree | within 100 ps, both corners | 3 ps slow, 1 ps fast | M5 (flow, extracted) |
+| Top setup and hold, every corner and mode | met | setup +0.669 ns slow, hold +0.101 ns fast | M5 (sign-off) |
+| Top DRC, LVS, antennas | clean | clean (slices and SRAMs as black boxes in LVS) | M5 (sign-off) |
+| Antennas across the slice edge and inside the SRAMs | ratio at most 220 (rule 200) in the strict deck | no gate reported | M5 (`antenna-strict`) |
+| Top IR drop | at most 1.5% | 0.087% | M5 (sign-off) |
+| Flat setup and hold across the levels, both modes | met | setup +0.347 ns slow (cycle B), hold +0.078 ns fast | M5 |
+| Insertion delay, block-wide skew (flat) | 5.1 ns, 0.6 ns | 3.28 ns, 0.45 ns slow; 1.40 ns, 0.18 ns fast | M5 |
+| Static IR drop per rail, slice plus top | 1.5% each, 3% summed | VDD 0.064% + 0.074% = 0.138%, VSS 0.168% | M5 |
+| Hold buffers (own script) | under 10% of cell area | slice 3.5%, top 1.5%, die 3.1% | M5 |
+| Die aspect, vertical channel | 1.3, 50 um | 1.224, 48 um | M5 (floorplan check) |
+| Slice cells (buffers and ties aside) | planned 15,000, corrected to 11,800 | 11,823 with `LANES` = 8 | M5 |
+| Placed cells of the die (ties, trees and repair buffers included) | about 70,000, corrected to 88,000 | 88,352 (top 16,340, each slice 18,003) | M5 |
+
+Runs are described in [runs/README.rst](runs/README.rst), which names the
+commit that made each figure.
+
+## Status
+
+**Release 1.0 is commit 65307de.** `make release` from a clean clone of it
+with an empty HOME (run M5, 103 minutes, exit 0) did the following:
+
+- rebuilt both levels to GDS, equal line for line to M4's layouts;
+- `SIGNOFF PASS sgm_slice: 30 passed` and `SIGNOFF PASS sgm_top: 31
+  passed`, lock, outline goals and record included;
+- every own check passed: flat timing in both modes at both corners,
+  clock targets, hold buffer area, IR sum, scan shift through all six
+  chains, the four-state run, the floorplan and scan targets and the
+  strict antenna deck;
+- `make views` built every hand-off view of both levels and each loaded;
+- `signoff run --release` passed at both levels with the same counts.
+
+`signoff/pending` is empty. The RTL is frozen at commit 1ffb760 (see
+runs/README.rst). The commits after 65307de add the release's records
+and change no input of the build.
+
+Open at the release, and described in the integration notes: three
+mutants of the sign-off tool's draw are not caught by the benches (we
+argue that they cannot be seen at the ports, but this is not proved), and
+the thinnest margins are flat cycle B at +0.347 ns (slow) and hold at
++0.078 ns (fast) inside the slice. Sign-off's DRC did not check density
+and, for a release of over 10,000 cells, left the kit's extra rules out;
+the blocks carry no density fill, which is left to the chip's assembly.
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
-
-## Status
-
-The RTL is frozen at commit 1ffb760 (see runs/README.rst); every run from
-R4 on is built from it. **Both levels are signed off at the locked
-outline, rebuilt from a clean clone**: `make signoff` from a clean clone
-with an empty HOME (run M4, at commit 04de9e2; the later commits add
-records, documents, pictures and the hand-off views target only) gave
-`SIGNOFF PASS sgm_slice` and `SIGNOFF PASS sgm_top`, outline goals
-included, and every own check passed: flat timing in both modes at both
-corners, clock targets, hold buffer area, IR sum, scan shift through all
-six chains, the four-state run, the floorplan and scan targets, and the
-strict antenna deck. `signoff/pending` is empty. Release 1.0 is not made
-yet: `make views` builds every hand-off view of both levels and each
-loads, and `signoff run --release` passes at both levels on M4's layouts
-(run V1, a preview); the release run from a clean clone is still to come.
 
 **Antennas at the slice edge.** The slice's abstract carries no antenna
 figures, so the sign-off tool's antenna check cannot see what a top net
@@ -36,37 +75,9 @@ gathers on its way into a slice. The strict antenna deck, run by `make
 signoff` (and `make antenna-strict`) on the top's GDS with the slices and
 SRAMs merged, stands in for it there: it counts a diode on a layer only
 where the layers up to it join it to the gate, and a ratio up to 220
-against the rule's 200 may stand. It reported no gate on M4. On R9 it had
+against the rule's 200 may stand. It reported no gate on M5. On R9 it had
 found three gates inside SRAMs (225.7, 220.2, 200.6) and none at the slice
 edge; the fix is in record A1 (runs/m3_m4.rst).
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput within a frame | at least 998 pixels per 1,000 cycles | 1000 | M4 (bench `workload`) |
-| Flush after a 512-wide frame | 2 x (3W + 3) = 3,078 cycles | 3,078 | B2 (bench `wide`) |
-| Lines and branches covered | at least 90% | lines 100% at both levels; branches 98.1% slice, 99.5% top | M4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 97% and 90%, slice 97% and 100% (own benches) | M4 |
-| Outline (die area) | slice at most 1,724,100 um2, top at most 8,665,500 um2 | 1,724,025 and 8,665,458 um2 | M4 (sign-off `goals`) |
-| Slice setup and hold, every corner and mode | met | setup +0.300 ns slow, hold +0.078 ns fast | M4 (sign-off) |
-| Slice utilization (plan's definition) | 52%, within 50 to 54% | 51.45% routed | M4 |
-| Slice DRC, LVS, antennas | clean | clean | M4 (sign-off) |
-| Slice IR drop | at most 1.5% | 0.082% | M4 (sign-off) |
-| Slice clock latency and skew | 5.1 ns, 0.6 ns | 2.24 ns, 0.25 ns | M4 (sign-off) |
-| Tap arrivals of the H-tree | within 100 ps, both corners | 3 ps slow, 1 ps fast | M4 (flow, extracted) |
-| Top setup and hold, every corner and mode | met | setup +0.669 ns slow, hold +0.101 ns fast | M4 (sign-off) |
-| Top DRC, LVS, antennas | clean | clean (slices and SRAMs as black boxes in LVS) | M4 (sign-off) |
-| Antennas across the slice edge and inside the SRAMs | ratio at most 220 (rule 200) in the strict deck | no gate reported | M4 (`antenna-strict`) |
-| Top IR drop | at most 1.5% | 0.087% | M4 (sign-off) |
-| Flat setup and hold across the levels, both modes | met | setup +0.347 ns slow (cycle B), hold +0.078 ns fast | M4 |
-| Insertion delay, block-wide skew (flat) | 5.1 ns, 0.6 ns | 3.28 ns, 0.45 ns slow; 1.40 ns, 0.18 ns fast | M4 |
-| Static IR drop per rail, slice plus top | 1.5% each, 3% summed | VDD 0.064% + 0.074% = 0.138%, VSS 0.168% | M4 |
-| Hold buffers (own script) | under 10% of cell area | slice 3.5%, top 1.5%, die 3.1% | M4 |
-| Die aspect, vertical channel | 1.3, 50 um | 1.224, 48 um | M4 (floorplan check) |
-| Slice cells (buffers and ties aside) | planned 15,000, corrected to 11,800 | 11,823 with `LANES` = 8 | M4 |
-| Placed cells of the die (ties, trees and repair buffers included) | about 70,000, corrected to 88,000 | 88,352 (top 16,340, each slice 18,003) | M4 |
-
-Runs are described in [runs/README.rst](runs/README.rst), which names the
-commit that made each figure.
 
 ## Tools
 
