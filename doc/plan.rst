@@ -81,7 +81,7 @@ Winner and subpixel fit
 
 The winner ``k`` is the smallest ``d`` with the least ``S``. For
 ``0 < k < D - 1`` the fit uses ``s_minus = S(k - 1)``, ``s_zero = S(k)`` and
-``s_plus = S(k + 1)``:
+``s_plus = S(k + 1)``::
 
     denom = s_minus + s_plus - 2 x s_zero,  num = s_minus - s_plus
     q = floor((16 x |num| + denom) / (2 x denom)),  frac = sign(num) x q

@@ -1,5 +1,5 @@
 A1, M3, M3X and M4: antennas inside the SRAMs, the extracted rounds' buffers, and the head rebuilt from a clean clone
-====================================================================================================================
+=====================================================================================================================
 
 The locked limits now carry the outline at RTL freeze as a goal on
 ``die_area_um2`` at both levels (slice at most 1,724,100 um2, top at most

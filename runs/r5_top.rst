@@ -1,5 +1,5 @@
 R5: the top on the routed slice's views, and where the flow and sign-off parted
-============================================================================
+===============================================================================
 
 Commit cabebd1, on the slice of R4. ``make top-final`` from synthesis took
 39 minutes: the top's floorplan now reads the routed slice's LEF and its

@@ -1,5 +1,5 @@
 R6 and R7: the top with per-corner parasitics, then SRAM read buffers and the antenna round last
-==============================================================================================
+================================================================================================
 
 Both on R4's slice. Each was a whole ``signoff run signoff/sgm_top.toml
 --record`` (17 to 22 minutes), its DRC and LVS included.

@@ -1,5 +1,5 @@
 R8 and R9: the top's branch matched on extracted wires, output port buffers at drive 4
-=====================================================================================
+======================================================================================
 
 Both on R4's slice, built again from the top's timing round (``make -o`` on
 the stages before it, whose inputs' content had not changed).
