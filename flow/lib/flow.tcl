@@ -7,6 +7,7 @@ set ::report_dir $::env(BUILD_DIR)/reports
 file mkdir $::report_dir
 
 source $::env(FLOW_DIR)/lib/dont_use.tcl
+source $::env(FLOW_DIR)/lib/ties.tcl
 
 # Stop on any warning while a script runs, so that an SDC query that matches nothing fails the stage.
 proc run_strict {label script} {

@@ -21,6 +21,11 @@ global_placement -density 0.60 -timing_driven -routability_driven
 # scan chain by location
 # The slice has one clock and no synchronizer, so all its scan flops form one chain.
 stitch_scan_chain scan_in scan_out
+
+# shared tie cells
+# Each cluster of nearby constant inputs keeps one tie, which detailed placement legalizes.
+share_tie_cells 3_1_global_place
+
 check_constraints 3_1_global_place
 
 save_stage 3_1_global_place

@@ -13,6 +13,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_macros
+report_tie_nets 3_place
 
 # placed timing, slow corner, derates and uncertainty from the SDC
 hold_free_ports

@@ -14,6 +14,7 @@ hold_free_ports
 report_htree 6_final
 report_corner_timing 6_final
 report_cells 6_final
+report_tie_nets 6_final 1
 # 6_final.spef holds the nominal extraction; 6_final_slow.spef and 6_final_fast.spef its corner copies.
 write_verilog $build_dir/6_final.v
 

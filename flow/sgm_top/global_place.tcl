@@ -71,4 +71,8 @@ foreach term [$block getBTerms] {
   puts "port buffer added: [$term getName]"
 }
 
+# shared tie cells
+# Each cluster of nearby constant inputs keeps one tie, which detailed placement legalizes.
+share_tie_cells 3_1_global_place
+
 save_stage 3_1_global_place
