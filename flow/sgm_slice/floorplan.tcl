@@ -18,8 +18,10 @@ remove_buffers
 report_cells 2_floorplan
 
 # expected cell area
-# Scan replacement swaps every flop for its scan twin, and the tree and repairs add about 15% later on. The outline
-# is sized for that area at the target utilization.
+# Scan replacement swaps every flop for its scan twin, and the tree and repairs add about 15% later on. Synthesis
+# gives each constant input a tie cell of its own, and placement puts eight inputs behind an inverter and eight
+# inverters behind a tie (flow/lib/ties.tcl), so the outline counts the fewest of those. It is sized for that area
+# at the target utilization.
 set scan_growth 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -29,10 +31,32 @@ foreach inst [[ord::get_db_block] getInsts] {
     set scan_growth [expr {$scan_growth + $growth * [microns [$master getHeight]]}]
   }
 }
+set tie_area 0.0
+set inverters 0
+set ties 0
+foreach master_name {sg13g2_tiehi sg13g2_tielo} {
+  set loads 0
+  foreach inst [instances_of $master_name] {
+    set master [$inst getMaster]
+    set tie_area [expr {$tie_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set net [tie_output_net $inst]
+    if {$net ne "NULL"} {
+      incr loads [llength [net_loads $net]]
+    }
+  }
+  set polarity_inverters [expr {($loads + $::tie_max_loads - 1) / $::tie_max_loads}]
+  incr inverters $polarity_inverters
+  incr ties [expr {($polarity_inverters + $::tie_max_loads - 1) / $::tie_max_loads}]
+}
+set shared_tie_area 0.0
+foreach {master_name count} [list sg13g2_inv_1 $inverters sg13g2_tiehi $ties] {
+  set master [[ord::get_db] findMaster $master_name]
+  set shared_tie_area [expr {$shared_tie_area + $count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
 set repair_growth 1.15
 set utilization 0.52
 set synthesized_area [cell_area]
-set expected_area [expr {($synthesized_area + $scan_growth) * $repair_growth}]
+set expected_area [expr {($synthesized_area - $tie_area + $scan_growth) * $repair_growth + $shared_tie_area}]
 
 # SRAM rows and pin column
 # Two SRAMs lie along the south edge (MX, pins up) and two along the north edge (R0, pins down), with the lane band
@@ -126,6 +150,8 @@ if {$placed != [llength [[ord::get_db_block] getBTerms]]} {
 # outline report
 set file [open $report_dir/2_floorplan.outline.rpt w]
 puts $file [format "%-28s %10.1f um2" "synthesized cell area" $synthesized_area]
+puts $file [format "%-28s %10.1f um2" "tie cells, one a load" $tie_area]
+puts $file [format "%-28s %10.1f um2" "ties and inverters, shared" $shared_tie_area]
 puts $file [format "%-28s %10.1f um2" "scan replacement" $scan_growth]
 puts $file [format "%-28s %10.1f um2" "expected cell area" $expected_area]
 puts $file [format "%-28s %10.2f x %.2f um" "die" $die_width $die_height]
