@@ -39,6 +39,16 @@ proc flow_setting {script name} {
   return none
 }
 
+proc lib_setting {script name} {
+  set file [open $::flow_dir/lib/$script]
+  set text [read $file]
+  close $file
+  if {[regexp -line "^\\s*set\\s+$name\\s+(\\S+)\\s*$" $text -> value]} {
+    return $value
+  }
+  return none
+}
+
 proc microns {dbu} {
   return [expr {double($dbu) / [$::block getDbUnitsPerMicron]}]
 }
@@ -216,6 +226,75 @@ foreach port [$block getBTerms] {
 }
 set unchained [expr {[llength $flops] - [array size chained]}]
 result scan_chain_flops [expr {[llength $flops] && !$unchained}] $unchained/[llength $flops] 0
+
+# tie cells
+# Every constant input hangs on an inverter that a tie drives, at most the flow's loads on each net, and on a
+# routed level the ties' area is at most 1% of the cell area.
+set tie_max_loads [lib_setting ties.tcl ::tie_max_loads]
+result tie_setting [string is integer -strict $tie_max_loads] tie_max_loads=$tie_max_loads number
+if {![string is integer -strict $tie_max_loads]} {
+  exit 1
+}
+proc net_load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+set ties 0
+set tie_area 0.0
+set inverter_area 0.0
+set standard_area 0.0
+set worst_loads 0
+set direct 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {fill|decap|tap} $name]} {
+    continue
+  }
+  set standard_area [expr {$standard_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {![regexp {^sg13g2_tie(hi|lo)$} $name]} {
+    continue
+  }
+  incr ties
+  set tie_area [expr {$tie_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set net [[$inst findITerm [expr {$name eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set pins [net_load_pins $net]
+  set worst_loads [expr {max($worst_loads, [llength $pins])}]
+  foreach iterm $pins {
+    set load [$iterm getInst]
+    if {![regexp {^sg13g2_inv_} [[$load getMaster] getName]]} {
+      incr direct
+      continue
+    }
+    set inverter_area [expr {$inverter_area + [microns [[$load getMaster] getWidth]] * [microns [[$load getMaster] getHeight]]}]
+    set worst_loads [expr {max($worst_loads, [llength [net_load_pins [[$load findITerm Y] getNet]]])}]
+  }
+}
+result tie_loads [expr {$ties > 0 && $worst_loads <= $tie_max_loads}] $worst_loads $tie_max_loads
+result tie_direct_inputs [expr {$direct == 0}] $direct 0
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set tie_share [expr {100.0 * $tie_area / $standard_area}]
+set constant_share [expr {100.0 * ($tie_area + $inverter_area) / $standard_area}]
+if {$routed} {
+  result tie_share [expr {$tie_share <= 1.0}] [format %.2f $tie_share] 1.00
+} else {
+  puts "SKIP tie_share [format %.2f $tie_share] 1.00 (placed: the tree and repair still add cells)"
+}
+puts "NOTE constant_share [format %.2f $constant_share] (ties and the inverters behind them, no target)"
 
 if {$level eq "sgm_slice"} {
   set sram_master [flow_setting setup.tcl sram_master]
