@@ -170,3 +170,102 @@ Second round
        and column beside it. Only state that refers to earlier pixels is
        slot-gated.
      - ``gaps``.
+
+Shared tie cells and the smaller outline
+----------------------------------------
+
+The plan's Sizing and Floorplan sections, as first changed for shared
+tie cells and the re-derived outline, were reviewed against the
+requirements by working the same kind of cases. Each finding was tried on
+Release 1.0's placed databases (run M5) with the flow's tie step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - At the top, 62 constant inputs are slice pins (``cfg_base`` on every
+       slice, ``nbr_*_in_offset`` and ``nbr_*_in_left`` on the end
+       slices), which the slice's Liberty view gives 37 to 317 fF. Eight
+       ``u_slice3/nbr_hi_in_offset`` pins on one shared tie came to
+       2,076 fF against 300 fF, and the step's report showed no net over a
+       bound, since it counted only loads and length.
+     - high
+     - Clusters are also bounded by 200 fF of Liberty pin capacitance, each
+       cluster sits behind an inverter sized for its pins and wire, and the
+       report and the stage check each net's capacitance against its
+       driver's limit.
+     - The tie step's report on every placed and routed level (worst net
+       against its capacitance limit); R10's top.
+   * - T2
+     - The plan said sign-off checks tie nets like every other net. In
+       OpenSTA a tie with ten ``RESET_B`` loads on 0.5 pF shows no fanout
+       or capacitance violation, while a ``buf_1`` with the same loads
+       fails fanout.
+     - medium
+     - The plan says so. The flow checks loads, capacitance and wire
+       transition on every constant net itself, and the inverters bring
+       the nets with the most load into sign-off's view.
+     - Tie step's report (fails the stage); floorplan check items
+       ``tie_loads`` and ``tie_direct_inputs``, whose bad copy
+       ``slice_tie_overloaded`` must fail.
+   * - T3
+     - The wire bound of 1,510 um assumed 4.83 fF loads at the slow corner
+       and the platform's wire. Eight SRAM BIST address pins (up to
+       14.0 fF) on 1,400 um of sign-off's 0.194 fF/um wire make 357 fF, and
+       the SRAM pins' transition limit is 0.5952 ns, not 2.5074 ns.
+     - medium
+     - Bounds re-derived with sign-off's wire scale, the largest SRAM pin
+       and the SRAM's transition limit (660 um of wire). The check reads
+       each net's own pins from Liberty.
+     - Tie step's report; R10.
+   * - T4
+     - The plan said the kit's limits rule out 1%. A tie can drive eight
+       ``sg13g2_inv_1`` (5.44 um2), each with eight loads: 55 ties and 428
+       inverters are 0.97% of the slice's cell area, and the ties alone
+       0.14%.
+     - medium
+     - The flow puts each cluster behind an inverter and up to eight
+       inverters behind a tie, and the target of 1% for tie cells stands.
+     - Floorplan check item ``tie_share`` on the routed levels; R10.
+   * - T5
+     - The top's die height was given as 2,601.04 um. Twice the slice,
+       the band and two margins of 3.78 um make 2,600.64 um, and 2,601.04
+       is off the row grid.
+     - low
+     - The arithmetic is corrected (now on the 1,043.28 um slice:
+       2,593.08 um).
+     - R10's top outline report and sign-off's ``die_area_um2`` goal.
+   * - T6
+     - The plan's outline used 278,100 um2 while the share table used
+       281,600 um2. The tree and repair added 39,404 um2 in Release 1.0,
+       which does not shrink with the ties, so the routed slice comes out
+       above the expected 51.4%. The band snaps up to rows, so a small
+       synthesis change moves the slice and the die by a row.
+     - low
+     - The plan states the expected routed utilization (about 52.6%) and
+       that a row follows about 2,000 um2 of synthesis.
+     - Floorplan check item ``utilization_routed`` (50 to 54%) on R10.
+   * - T7
+     - The tie share's cell area was not defined: at placement the report
+       read 1.23% (slice) and 1.27% (top) over placed cells, against 1.11%
+       and 1.12% over routed cells.
+     - low
+     - The target is on the routed level's cell area. The floorplan check
+       holds it there and reports it without a verdict on placed
+       databases.
+     - Floorplan check item ``tie_share``; R10.
+   * - T8
+     - ``runs/signoff.csv`` holds Release 1.0's die and cell areas, which
+       move by 2 to 7%, so sign-off's ``record`` fails until renewed; the
+       slices' clock latency changes with the outline, which the top's
+       fifth branch and tap table follow.
+     - low
+     - The record is renewed from the first passing run, and the top's
+       tree is rebuilt on the new slice's views.
+     - Sign-off ``record``; the clock targets check on R10.

@@ -352,7 +352,9 @@ range is 32 disparities. The top's own logic is 9,793 cells. With the four
 slices that is 56,989 cells before the clock trees and repair, and about
 16,800 tie cells and 5,300 repair buffers more at placement. Note that
 every flip-flop of the kit has a reset pin, so each data register without
-a reset holds its pin high with a tie cell.
+a reset holds its pin high with a tie cell. Synthesis gives each such pin,
+and each SRAM pin that the RTL holds, a tie cell of its own; placement then
+shares them (Floorplan, Tie cells).
 
 As built (run M5, sign-off's counts), the planned size is corrected to
 what ``LANES`` = 8 gives; nothing is padded and no function is cut:
@@ -384,20 +386,38 @@ the east edge, 201.6 um wide. All 326 signal pins and the ``clk`` pin lie
 on the north edge of the pin column on Metal2 and Metal4, in one row of
 169.9 um that ends at the slice's inner corner.
 
-The outline follows from the cell area:
+The outline follows from the cell area. The tie cells that synthesis
+writes, one a load, leave the sum, and the fewest inverters and ties that
+the fanout limit allows (Tie cells, below) join it after the allowance
+for the tree and repair, which does not apply to them. The values are the
+slice floorplan's outline report on the current synthesis:
 
 ================================= =====================
 Item                              Value
 ================================= =====================
-synthesized cell area             229,255 um2
-scan flip-flops, extra area       35,112 um2
+synthesized cell area             228,870.2 um2
+tie cells, one a load (less)      24,857.3 um2 (3,425)
+scan flip-flops, extra area       35,112.3 um2
 allowance for tree and repair     15%
-expected cell area                304,022 um2
-placeable area at 52%             584,658 um2
-lane band height                  268.38 um
-die                               1,600.32 x 1,077.30 um
-core                              1,592.64 x 1,069.74 um
+ties and inverters (plus)         2,728.9 um2 (55 and 428)
+expected cell area                277,722.9 um2
+placeable area at 52%             534,082 um2
+lane band height                  234.36 um (62 rows)
+die                               1,600.32 x 1,043.28 um
+core                              1,592.64 x 1,035.72 um
 ================================= =====================
+
+Release 1.0 sized the slice with every tie in the sum: an expected
+303,580 um2, a band of 268.38 um and a die of 1,600.32 x 1,077.30 um.
+Sharing the ties takes nine rows (34.02 um) out of the band. The SRAM
+rows, the pin column and the pin row keep their sizes, and the pin row
+stays on the north edge, which moves down with the band. Note that the
+allowance of 15% was set with the ties in the sum: Release 1.0 grew from
+263,982 um2 after scan replacement to 303,386 um2 routed, or 16.5% on the
+cells other than ties. The routed slice should therefore come out near
+281,300 um2 over 534,805 um2 of rows, about 52.6%, inside the 50 to 54%
+band. Since the band snaps up to whole rows, a synthesis that adds about
+2,000 um2 adds a row.
 
 The placeable area is the band plus the pin column beside the two SRAM
 rows. The band's height is what remains of it over the core's width,
@@ -409,6 +429,104 @@ and taps) over the core area less the SRAMs and their halos. The target is
 52% on the routed slice, held within 50 to 54%. The placed slice reads
 46.1%, since the clock tree and repair buffers come later. The figure that
 the sign-off tool prints counts the SRAMs as well and is not this one.
+
+Tie cells
+~~~~~~~~~
+
+Synthesis gives every constant input a tie cell of its own: 3,424 in the
+slice (2,384 register reset pins and 1,040 held SRAM pins) and 2,996 at
+the top, 8.2% of the slice's cell area in Release 1.0. After global
+placement the flow gathers the constant inputs of each value into
+clusters of nearby pins, puts each cluster behind one inverter, and puts
+up to eight inverters behind one tie of the other value. The tie cells
+and the inverter have these limits in the kit's slow Liberty (the
+defaults are the same at every corner):
+
+==================================== ============ ==============================
+Limit                                Value        Source
+==================================== ============ ==============================
+fanout, every output                 8            ``default_max_fanout``
+capacitance, tie output              0.300 pF     ``default_max_capacitance``
+capacitance, ``sg13g2_inv_1`` output 0.300 pF     cell (``_inv_2`` 0.6, ``_inv_4`` 1.2)
+transition, standard cell inputs     2.5074 ns    ``default_max_transition``
+transition, SRAM inputs              0.5952 ns    SRAM Liberty
+==================================== ============ ==============================
+
+The tie cells have no timing arc, so sign-off checks neither capacitance
+nor fanout on a net that a tie drives (a tie with ten loads on 0.5 pF
+shows no violation in OpenSTA). The flow therefore checks every constant
+net itself, and the inverters, which have arcs, put the nets with the
+most load in sign-off's view too.
+
+Bounds
+^^^^^^
+
+- **Loads.** At most 8 pins on any constant net, the fanout limit.
+- **Pins on a cluster.** At most 200 fF of Liberty pin capacitance behind
+  an ``sg13g2_inv_1``. A register's ``RESET_B`` is 4.83 fF (slow) to
+  5.10 fF (typical) and the SRAM's held pins 3.9 to 14.0 fF, so clusters of
+  registers and SRAM pins fill on the fanout limit first. The slice's
+  input pins, as its Liberty view gives them at the top, are 37 to 317 fF,
+  so a constant slice input gets a cluster of its own, behind an
+  inverter sized for it.
+- **Wire.** Sign-off scales the slow corner's wire capacitance by 1.12, to
+  0.194 fF/um, and the resistance likewise to 2.32 ohm/um. The worst
+  cluster of eight 14.0 fF SRAM pins leaves 188 fF of an ``_inv_1``'s
+  0.3 pF, or 969 um of wire, and eight reset pins leave 1,335 um. The
+  flow holds every constant net to the SRAM's 0.5952 ns, and the wire's
+  own transition, 2.2 times its Elmore delay ``rL(cL/2 + C)``, reaches
+  that at about 660 um with eight SRAM pins on it and 900 um with eight
+  reset pins. So 660 um is the wire bound of a constant net.
+- **Cluster boxes, from the rows' pitch.** Each cluster's pins lie within
+  a bounding box of at most 40 row pitches (151.2 um) half-perimeter, and
+  each tie's inverters within 80 row pitches (302.4 um). A Steiner tree
+  over nine pins is at most about twice the half-perimeter, 302 um and
+  605 um, so every net stays inside the bounds above, with 59 fF and
+  117 fF of wire at most. Each inverter is sized so that its pins and
+  that much wire stay under 80% of its limit.
+
+The flow step reads each net's pins from the Liberty views at the slow
+corner, and on the routed level its routed length, and fails on any
+net over 8 loads, its driver's capacitance limit or 0.5952 ns of wire
+transition.
+
+Tie area
+^^^^^^^^
+
+The fanout limit sets the floor: each value needs its loads over eight
+inverters, and those over eight ties. From the synthesized netlists, with
+Release 1.0's routed cell area (run M5) less its ties plus the floor's:
+
+========== ======= =========== ====== =========== =========== ============ ============
+Level      Loads   Inverters   Ties   Tie area    Both        Cell area    Ties, share
+========== ======= =========== ====== =========== =========== ============ ============
+slice      3,424   428         55     399 um2     2,729 um2   281,263 um2  0.14%
+top        2,996   376         48     348 um2     2,395 um2   255,191 um2  0.14%
+========== ======= =========== ====== =========== =========== ============ ============
+
+Ties and inverters together take 0.97% (slice) and 0.94% (top) at the
+floor, against 1.10% and 1.07% for ties that drive the inputs themselves.
+The target is the tie cells' area at most 1% of each level's cell area,
+with the ties and their inverters reported beside it. The figures reached
+are in the records of the runs.
+
+Flow
+^^^^
+
+The step (``flow/lib/ties.tcl``) runs at the end of global placement. It
+keeps the ties that drive a port as they are and collects the input pins
+on the others, by value, at their placed positions with their Liberty
+capacitance. It cuts each value's pins along the longer side of their
+bounding box, each part taking pins in proportion to its share of the
+clusters, and cuts a cluster again while its box or its pins exceed the
+bounds. Each cluster gets the smallest inverter that drives it, at the
+centre of the cluster's former ties, and the inverters are cut into
+clusters in the same way, each behind a new tie at their centre. The
+former ties and their nets go, and detailed placement then legalizes the
+new cells. The placed and routed databases report the ties, the
+inverters, their share of the cell area and the worst net against each
+bound, and the floorplan check holds every level to the fanout limit,
+no input on a tie directly, and on a routed level the 1% target.
 
 Top
 ~~~
@@ -430,10 +548,15 @@ u_slice2    north-east    R180         south
 u_slice3    north-west    MX           south
 =========== ============= ============ ===================
 
-The die is 3,256.32 x 2,661.12 um, an aspect of 1.22. The pixel and
-disparity pins, ``clk`` and ``rst_n`` lie on the south edge within the
-channel, and the AHB pins, ``hclk``, ``hresetn``, the scan pins and
-``test_mode`` on the west edge within the band.
+The die is 3,256.32 x 2,593.08 um, an aspect of 1.26: twice the slice's
+height (1,043.28 um), the band and a margin of 3.78 um at each edge, by
+twice the slice's width, the channel and a margin of 3.84 um at each edge.
+Release 1.0's die was 3,256.32 x 2,661.12 um. The pixel and disparity
+pins, ``clk`` and ``rst_n`` lie on the south edge within the channel, and
+keep their places. The AHB pins, ``hclk``, ``hresetn``, the scan pins and
+``test_mode`` lie on the west edge, centred on the band, so they move down
+with the band by the slice's 34.02 um; the integration notes list each
+pin's old and new place.
 
 Layers
 ~~~~~~
