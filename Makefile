@@ -11,7 +11,7 @@ include scripts/targets.mk
 
 SIGNOFF_OUT := build/signoff-only
 
-.PHONY: check ci-check pictures antenna-strict release views views-faults model-test vectors vectors-check bench function-slice function-top early-slice early-top ci-flow ci-own signoff
+.PHONY: check ci-check pictures pin-moves antenna-strict release views views-faults model-test vectors vectors-check bench function-slice function-top early-slice early-top ci-flow ci-own signoff
 
 # model and vectors
 model-test:
@@ -114,6 +114,15 @@ pictures:
 	    PICTURE_PNG=runs/pictures/$${level}_routed.png openroad -no_init -exit scripts/layout_picture.tcl \
 	    > build/$$level/logs/picture.log 2>&1 || exit 1; \
 	done
+
+# The top's pin places on the routed top (PIN_RUN names the run), and the table of the pins that moved since
+# Release 1.0 (run M5) for the integration notes, committed with this target as their generator
+PIN_RUN ?= new
+pin-moves: $(TOP)/6_final.odb
+	PIN_DB=$< PIN_CSV=runs/pins/$(PIN_RUN)_sgm_top.csv openroad -no_init -exit scripts/pin_places.tcl \
+	  > build/pin_places.log 2>&1
+	python3 scripts/pin_moves.py runs/pins/m5_sgm_top.csv runs/pins/$(PIN_RUN)_sgm_top.csv --old-name M5 \
+	  --new-name $(shell echo $(PIN_RUN) | tr a-z A-Z) --out doc/top_pin_moves.rst
 
 # the test command of CI
 # CI places the top on the slice's early abstract and model (SLICE_EARLY=1), since it routes neither level.
