@@ -18,10 +18,11 @@ remove_buffers
 report_cells 2_floorplan
 
 # expected cell area
-# Scan replacement swaps every flop for its scan twin, and the tree and repairs add about 15% later on. Synthesis
-# gives each constant input a tie cell of its own, and placement puts eight inputs behind an inverter and eight
-# inverters behind a tie (flow/lib/ties.tcl), so the outline counts the fewest of those. It is sized for that area
-# at the target utilization.
+# Scan replacement swaps every flop for its scan twin, and the tree and repairs add 16.5% to the cells other than
+# ties later on (Release 1.0: 239,125 um2 after scan to 278,536 um2 routed). Synthesis gives each constant input a
+# tie cell of its own, and placement puts eight inputs behind an inverter and eight inverters behind a tie
+# (flow/lib/ties.tcl), so the outline counts the fewest of those. It is sized for that area at the target
+# utilization.
 set scan_growth 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -53,7 +54,7 @@ foreach {master_name count} [list sg13g2_inv_1 $inverters sg13g2_tiehi $ties] {
   set master [[ord::get_db] findMaster $master_name]
   set shared_tie_area [expr {$shared_tie_area + $count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set repair_growth 1.15
+set repair_growth 1.165
 set utilization 0.52
 set synthesized_area [cell_area]
 set expected_area [expr {($synthesized_area - $tie_area + $scan_growth) * $repair_growth + $shared_tie_area}]
