@@ -10,9 +10,10 @@ place_input_diodes clk
 detailed_placement
 
 # Metal2 carries the pin escapes of every cell, so it gets the largest reserve. Metal3 is the band's only long
-# horizontal layer and keeps most of its tracks.
+# horizontal layer, and the lanes' horizontal demand does not shrink with the band: on the 64-row band a reserve of
+# 0.15 or 0.10 left global routing congested after repair, and 0.05 routes.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.15
 
 utl::teeStringBegin
