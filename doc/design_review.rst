@@ -238,8 +238,8 @@ Release 1.0's placed databases (run M5) with the flow's tie step.
        the band and two margins of 3.78 um make 2,600.64 um, and 2,601.04
        is off the row grid.
      - low
-     - The arithmetic is corrected (now on the 1,043.28 um slice:
-       2,593.08 um).
+     - The arithmetic is corrected (now on the 1,050.84 um slice:
+       2,608.20 um).
      - R10's top outline report and sign-off's ``die_area_um2`` goal.
    * - T6
      - The plan's outline used 278,100 um2 while the share table used
@@ -248,8 +248,10 @@ Release 1.0's placed databases (run M5) with the flow's tie step.
        above the expected 51.4%. The band snaps up to rows, so a small
        synthesis change moves the slice and the die by a row.
      - low
-     - The plan states the expected routed utilization (about 52.6%) and
-       that a row follows about 2,000 um2 of synthesis.
+     - The allowance is re-derived from Release 1.0's growth of the cells
+       other than ties (16.5%), which gives 64 rows and about 51.6%
+       routed; the plan states that a row follows about 2,000 um2 of
+       synthesis.
      - Floorplan check item ``utilization_routed`` (50 to 54%) on R10.
    * - T7
      - The tie share's cell area was not defined: at placement the report

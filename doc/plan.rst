@@ -398,26 +398,34 @@ Item                              Value
 synthesized cell area             228,870.2 um2
 tie cells, one a load (less)      24,857.3 um2 (3,425)
 scan flip-flops, extra area       35,112.3 um2
-allowance for tree and repair     15%
+allowance for tree and repair     16.5%
 ties and inverters (plus)         2,728.9 um2 (55 and 428)
-expected cell area                277,722.9 um2
-placeable area at 52%             534,082 um2
-lane band height                  234.36 um (62 rows)
-die                               1,600.32 x 1,043.28 um
-core                              1,592.64 x 1,035.72 um
+expected cell area                281,309.7 um2
+placeable area at 52%             540,980 um2
+lane band height                  241.92 um (64 rows)
+die                               1,600.32 x 1,050.84 um
+core                              1,592.64 x 1,043.28 um
 ================================= =====================
 
-Release 1.0 sized the slice with every tie in the sum: an expected
-303,580 um2, a band of 268.38 um and a die of 1,600.32 x 1,077.30 um.
-Sharing the ties takes nine rows (34.02 um) out of the band. The SRAM
-rows, the pin column and the pin row keep their sizes, and the pin row
-stays on the north edge, which moves down with the band. Note that the
-allowance of 15% was set with the ties in the sum: Release 1.0 grew from
-263,982 um2 after scan replacement to 303,386 um2 routed, or 16.5% on the
-cells other than ties. The routed slice should therefore come out near
-281,300 um2 over 534,805 um2 of rows, about 52.6%, inside the 50 to 54%
-band. Since the band snaps up to whole rows, a synthesis that adds about
-2,000 um2 adds a row.
+Release 1.0 sized the slice with every tie in the sum and an allowance
+of 15%: an expected 303,580 um2, a band of 268.38 um and a die of
+1,600.32 x 1,077.30 um. That allowance held the ties too, which do not
+grow. On the other cells Release 1.0 grew by 16.5%, from 239,125 um2
+after scan replacement to 278,536 um2 routed, so the allowance is now
+16.5%. With 15% the band came out at 62 rows and the routed slice would
+have read about 52.6%, but the placed slice already failed the floorplan
+check (47.25% against at most 46.96%) and global routing did not
+converge (runs' record R10). Sharing the ties takes seven rows (26.46 um)
+out of the band. The SRAM rows, the pin column and the pin row keep their
+sizes, and the pin row stays on the north edge, which moves down with the
+band. The routed slice should come out near 51.6%. Since the band snaps up
+to whole rows, a synthesis that adds about 2,000 um2 adds a row.
+
+The lanes' horizontal wiring runs on Metal3 along the band, and it does
+not shrink with the band's height. So the band now carries about 10% more
+Metal3 demand on 10% fewer tracks than in Release 1.0, and global routing
+keeps only 5% of Metal3 in reserve, instead of 15% (record R10 gives the
+variants that were routed).
 
 The placeable area is the band plus the pin column beside the two SRAM
 rows. The band's height is what remains of it over the core's width,
@@ -548,14 +556,14 @@ u_slice2    north-east    R180         south
 u_slice3    north-west    MX           south
 =========== ============= ============ ===================
 
-The die is 3,256.32 x 2,593.08 um, an aspect of 1.26: twice the slice's
-height (1,043.28 um), the band and a margin of 3.78 um at each edge, by
+The die is 3,256.32 x 2,608.20 um, an aspect of 1.25: twice the slice's
+height (1,050.84 um), the band and a margin of 3.78 um at each edge, by
 twice the slice's width, the channel and a margin of 3.84 um at each edge.
 Release 1.0's die was 3,256.32 x 2,661.12 um. The pixel and disparity
 pins, ``clk`` and ``rst_n`` lie on the south edge within the channel, and
 keep their places. The AHB pins, ``hclk``, ``hresetn``, the scan pins and
 ``test_mode`` lie on the west edge, centred on the band, so they move down
-with the band by the slice's 34.02 um; the integration notes list each
+with the band by the slice's 26.46 um; the integration notes list each
 pin's old and new place.
 
 Layers

@@ -7,11 +7,11 @@ synth = "build/sgm_slice/1_synth.v"
 odb = "build/sgm_slice/6_final.odb"
 gds = "build/sgm_slice/6_final.gds"
 
-# Release 1.1 outline: 1,600.32 x 1,043.28 um, re-derived at 52% with shared tie cells (plan, Floorplan, Slice).
+# Release 1.1 outline: 1,600.32 x 1,050.84 um, re-derived at 52% with shared tie cells (plan, Floorplan, Slice).
 # The locked Release 1.0 outline stays as the ceiling.
 [[goal]]
 figure = "die_area_um2"
-max = 1669600
+max = 1681700
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

@@ -8,11 +8,11 @@ synth = "build/sgm_top/1_synth.v"
 odb = "build/sgm_top/6_final.odb"
 gds = "build/sgm_top/6_final.gds"
 
-# Release 1.1 outline: 3,256.32 x 2,593.08 um, on the Release 1.1 slice (plan, Floorplan, Top). The locked
+# Release 1.1 outline: 3,256.32 x 2,608.20 um, on the Release 1.1 slice (plan, Floorplan, Top). The locked
 # Release 1.0 outline stays as the ceiling.
 [[goal]]
 figure = "die_area_um2"
-max = 8443900
+max = 8493200
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
