@@ -290,7 +290,21 @@ proc report_tie_nets {label {routed 0}} {
   set worst_use 0.0
   set worst_transition 0.0
   set over {}
-  foreach pair [constant_nets] {
+  set pairs [constant_nets]
+  set routed_length [dict create]
+  if {$routed} {
+    set names [lmap pair $pairs {expr {[lindex $pair 1] eq "NULL" ? [continue] : [[lindex $pair 1] getName]}}]
+    set lengths $::report_dir/$label.constant_lengths.csv
+    report_wire_length -net $names -detailed_route -file $lengths
+    set file [open $lengths]
+    foreach line [lrange [split [read $file] "\n"] 1 end] {
+      if {[llength $line] >= 3} {
+        dict set routed_length [lindex $line 1] [lindex $line 2]
+      }
+    }
+    close $file
+  }
+  foreach pair $pairs {
     lassign $pair driver net
     set master [$driver getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -318,8 +332,11 @@ proc report_tie_nets {label {routed 0}} {
     set loads [expr {[llength [net_loads $net]] + [llength [$net getBTerms]]}]
     set span [half_perimeter [cluster_box $entries]]
     set length [expr {2 * $span}]
-    if {$routed && [$net getWire] ne "NULL"} {
-      set length [microns [[$net getWire] getLength]]
+    if {$routed} {
+      if {![dict exists $routed_length [$net getName]]} {
+        utl::error FLW 64 "no routed length for [$net getName]"
+      }
+      set length [dict get $routed_length [$net getName]]
     }
     set wire [expr {$length * $::tie_wire_capacitance}]
     set use [expr {($pins + $wire) / $limit}]

@@ -12,6 +12,7 @@ check_placement -verbose
 check_antennas -report_file $report_dir/6_final.antenna.rpt
 
 report_cells 6_final
+read_libraries $liberty_files
 report_tie_nets 6_final 1
 report_utilization 6_final
 name_port_bits
