@@ -43,7 +43,7 @@ $(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb $(FLOW_DIR)/sgm_top/global_route.t
 top-route: $(TOP)/5_4_antenna.odb
 $(TOP)/5_2_route.odb: $(TOP)/5_1_global_route.odb $(FLOW_DIR)/sgm_top/detail_route.tcl $(TOP_BACKEND)
 	$(call stage,sgm_top,detail_route,5_2_route)
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(FLOW_DIR)/sgm_top/eco.tcl $(TOP_BACKEND)
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(FLOW_DIR)/sgm_top/eco.tcl $(FLOW_DIR)/lib/constant_drive.tcl $(TOP_BACKEND)
 	$(call stage,sgm_top,eco,5_3_eco)
 $(TOP)/5_4_antenna.odb: $(TOP)/5_4_closure.odb $(FLOW_DIR)/sgm_top/antenna.tcl $(TOP_BACKEND)
 	$(call stage,sgm_top,antenna,5_4_antenna)

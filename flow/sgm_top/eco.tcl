@@ -3,6 +3,7 @@
 
 source $::env(FLOW_DIR)/sgm_top/setup.tcl
 source $::env(FLOW_DIR)/sgm_top/clocking.tcl
+source $::env(FLOW_DIR)/lib/constant_drive.tcl
 load_corners 5_2_route
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -33,6 +34,10 @@ repair_design_extracted
 # between them, so this round keeps 0.1 ns.
 repair_timing -hold -hold_margin 0.1
 repair_timing -setup -setup_margin 0.05
+
+# Sign-off times an inverter behind a tie, unlike the tie, so those on SRAM and slice inputs are sized for the
+# inputs' transition limit.
+size_constant_inverters
 
 # Routed cells stay put while the new ones find free sites.
 set held {}

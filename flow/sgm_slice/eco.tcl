@@ -1,0 +1,66 @@
+# sgm_slice repair on the routed slice: drive of the constant SRAM inputs and the fanout limit
+
+source $::env(FLOW_DIR)/sgm_slice/setup.tcl
+source $::env(FLOW_DIR)/lib/backend.tcl
+source $::env(FLOW_DIR)/lib/constant_drive.tcl
+load_corners 5_2_drt {slow fast}
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set block [ord::get_db_block]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+# Sign-off times an inverter behind a tie, unlike the tie, and R10's first build had an inv_1 at 0.72 ns on eight
+# SRAM BIST inputs. Setup repair after the tree also left five repair buffers over the fanout limit (up to 17).
+set resized [size_constant_inverters]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# New and resized cells find free sites while the rest stay put.
+set touched [dict create]
+set held {}
+foreach inst [$block getInsts] {
+  set new [expr {![dict exists $before [$inst getName]]}]
+  if {$new || $inst in $resized} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set touched [$iterm getNet] 1
+      }
+    }
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] new cell(s), [llength $resized] resized, [dict size $touched] net(s) to route again"
+global_connect
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal4 0.15
+global_route -start_incremental
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -droute_end_iter 20 -verbose 1
+
+# antennas, as after the first route
+set round 0
+while {[check_antennas -report_file $report_dir/5_3_eco.antenna_$round.rpt] && $round < 3} {
+  incr round
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route -output_drc $report_dir/5_3_eco_antenna_$round.drc.rpt -droute_end_iter 20 -verbose 1
+}
+check_antennas -report_file $report_dir/5_3_eco.antenna.rpt
+
+save_stage 5_3_eco
