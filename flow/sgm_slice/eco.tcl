@@ -11,15 +11,34 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+set members [dict create]
+foreach net [$block getNets] {
+  dict set members [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
 
 # Sign-off times an inverter behind a tie, unlike the tie, and R10's first build had an inv_1 at 0.72 ns on eight
 # SRAM BIST inputs. Setup repair after the tree also left five repair buffers over the fanout limit (up to 17).
+# The incremental global route starts ahead of the edits, so that it routes every net that they change.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal4 0.15
+global_route -start_incremental
 set resized [size_constant_inverters]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
-# New and resized cells find free sites while the rest stay put.
+# New and resized cells find free sites while the rest stay put. A net is routed again when its pins changed, since
+# repair also moves loads between nets that keep their cells, or when it reaches a new or resized cell.
 set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  if {![dict exists $members [$net getName]] || [dict get $members [$net getName]] ne $pins} {
+    dict set touched $net 1
+  }
+}
 set held {}
 foreach inst [$block getInsts] {
   set new [expr {![dict exists $before [$inst getName]]}]
@@ -42,10 +61,6 @@ foreach inst $held {
 }
 check_placement -verbose
 
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.05
-set_global_routing_layer_adjustment Metal4 0.15
-global_route -start_incremental
 foreach net [dict keys $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
