@@ -290,8 +290,19 @@ Known characteristics
   slice's global route (Metal3 is the band's only horizontal signal
   layer), so that was not kept.
 - Every flip-flop of the kit has a reset pin, so each reset-less data
-  flip-flop has its own tie cell: 3,424 ties, 8.2% of a slice's cell area
-  (M5).
+  flip-flop holds its reset pin high. Synthesis gives each such pin, and
+  each SRAM pin that the RTL holds, a tie cell. After global placement
+  the flow puts each cluster of up to eight nearby constant inputs behind
+  an inverter, and up to eight inverters behind one tie (plan, Tie
+  cells). On R10 a slice has 65 ties and 434 inverters, 0.17% and 1.01%
+  of its cell area with the ties, where Release 1.0 had 3,424 ties
+  (8.2%); the top has @TOPTIES@. A tie cell has no timing arc, so the
+  sign-off tool checks neither capacitance nor fanout on a tie's net; the
+  flow checks every constant net for loads, capacitance and wire
+  transition on the placed and routed levels, and the inverters, which
+  have arcs, are checked by sign-off too. Constant slice inputs at the
+  top (``cfg_base``, and ``nbr_*_in_offset`` and ``nbr_*_in_left`` on the
+  end slices) are driven by inverters sized for their pin capacitance.
 - Three mutants of sign-off's draw stay uncaught. By the argument below
   no input sequence at the ports can show them. This rests on reasoning,
   on coverage and on simulation, not on a proof, and sign-off does not

@@ -485,6 +485,14 @@ Bounds
   own transition, 2.2 times its Elmore delay ``rL(cL/2 + C)``, reaches
   that at about 660 um with eight SRAM pins on it and 900 um with eight
   reset pins. So 660 um is the wire bound of a constant net.
+- **Inverters on SRAM and block inputs.** An inverter has timing arcs,
+  so sign-off checks the transition that it drives, and an SRAM input
+  allows only 0.5952 ns. At the slow corner an ``sg13g2_inv_1`` gave
+  0.72 ns on about 90 fF of SRAM inputs and 0.60 ns on less than 75 fF
+  (run R10), so an inverter that drives SRAM or block inputs is held to
+  15% of its Liberty ``max_capacitance`` (45 fF for an ``_inv_1``), and
+  the routed levels' repair stage upsizes it where its pins and wire
+  exceed that.
 - **Cluster boxes, from the rows' pitch.** Each cluster's pins lie within
   a bounding box of at most 40 row pitches (151.2 um) half-perimeter, and
   each tie's inverters within 80 row pitches (302.4 um). A Steiner tree

@@ -1,8 +1,8 @@
 # Drive of the inverters behind tie cells on SRAM and block inputs
 
-# An SRAM input allows 0.5952 ns of transition. At the slow corner an sg13g2_inv_1 gave 0.72 ns on about 130 fF,
-# so an inverter on a block input is held to a quarter of its Liberty max_capacitance (about 0.41 ns).
-set ::constant_block_share 0.25
+# An SRAM input allows 0.5952 ns of transition. At the slow corner an sg13g2_inv_1 gave 0.72 ns on about 90 fF and
+# 0.60 ns on less than 75 fF, so an inverter on a block input is held to 15% of its Liberty max_capacitance.
+set ::constant_block_share 0.15
 
 # Upsizes each inverter that a tie drives and that drives a block or SRAM input beyond that share, and returns the
 # resized inverters.

@@ -1,0 +1,139 @@
+R10: shared tie cells and the smaller slice
+===========================================
+
+R10 is the first build of both levels with shared tie cells and the slice
+outline re-derived from the new cell area. We judged each idea on the
+placed slice or at global route, and routed only the variant that global
+routing passed. The figures below name the stage that gave them.
+
+Tie cells
+---------
+
+The tie step first gave each cluster of up to eight loads one tie cell
+(bounds on loads and half-perimeter only). On M5's placed slice that left
+430 ties, 1.11% of the routed cell area, against a floor of 428 that the
+fanout limit of 8 sets. The plan review (doc/design_review.rst, T1 to T4)
+then showed three problems with it:
+
+- At the top, 62 constant inputs are slice pins of 37 to 317 fF, and one
+  shared tie would have driven 2,076 fF, against 300 fF.
+- Sign-off does not check a net that a tie drives (a tie cell has no
+  arc), so nothing but the flow would have seen it.
+- The 1% target is reachable: a tie can drive eight inverters, each with
+  eight loads.
+
+So the step now also bounds each cluster's Liberty pin capacitance to
+200 fF, puts each cluster behind the smallest inverter that drives it,
+and puts up to eight inverters behind one tie of the other value. The
+flow checks every constant net for loads, capacitance and wire
+transition, on the placed and the routed database. On M5's placed
+databases the step gave:
+
+========== ======= ========== ====== ============== ===========================
+Level      Loads   Inverters  Ties   Slice pins     Worst net against its limit
+========== ======= ========== ====== ============== ===========================
+slice      3,424   430        65     none           capacitance 0.45, transition 0.39
+top        2,996   433        69     62, 11 behind  capacitance 0.78, transition 0.38
+                                     ``_inv_2``
+========== ======= ========== ====== ============== ===========================
+
+A second, incremental global placement after the step (to close the gaps
+of the removed ties) did not serve. In the same session it crashed
+(segmentation fault), and in a session of its own it moved the loads of
+seven clusters apart, beyond every bound (up to 878 um half-perimeter),
+and raised the placed wire length from 979 to 1,087 mm. The step stays
+after one global placement, and detailed placement legalizes its cells.
+
+The outline
+-----------
+
+With the old allowance of 15% the band came out at 62 rows (234.36 um).
+The placed slice read 47.25% against the floorplan check's 43.48 to
+46.96%, and CI failed on it. Global routing on the slice after the tree
+did not converge: after more than 300 extra iterations, with the tree's
+non-default rules dropped on six clock nets, we stopped it. The overflow
+lay along the band's east end and across its middle, all horizontal, in
+the lanes' own nets, with few constant nets among them.
+
+The allowance of 15% held the ties, which do not grow. Release 1.0's own
+cell reports give 16.5% on the other cells (239,125 um2 after scan
+replacement, 278,536 um2 routed), so the allowance is now 16.5%, which
+gives 64 rows (241.92 um). That alone did not route either. The lanes'
+horizontal wiring is on Metal3 along the band and does not shrink with
+the band, so each variant was judged at global route:
+
+============================= ====== ======== ======================= ====================================
+Variant                       Rows   Metal3   Placed slice, 5 passes  Global route after the tree
+                                     reserve  (overflow)
+============================= ====== ======== ======================= ====================================
+M5 (Release 1.0)              71     0.15     0                       0, 6 extra passes
+15% allowance                 62     0.15     27                      stopped after 300 extra passes
+16.5% allowance               64     0.15     5                       stopped after 43 extra passes
+one row more                  65     0.15     1                       overflow 21 (FLW-30)
+two rows more                 66     0.15     0                       overflow 16 (FLW-30)
+16.5%, reserve 0.10           64     0.10     --                      0, then GRT-0232 after repair
+16.5%, reserve 0.05           64     0.05     --                      0, 9 extra passes
+one row more, reserve 0.05    65     0.05     --                      0, 6 extra passes
+============================= ====== ======== ======================= ====================================
+
+At 67 rows the routed slice would read below 50%, so rows alone could not
+route the band inside the utilization target. We kept 64 rows, the 52%
+derivation, and a Metal3 reserve of 0.05. At global route that variant
+read setup +0.390 ns and hold +0.227 ns at the slow corner, and 51.6%
+utilization (Metal3 at 50.5% of its tracks, against M5's 49.4% with the
+0.15 reserve).
+
+Detailed routing
+----------------
+
+The router took the 64-row slice down to two markers by its 14th
+iteration and kept them through at least its 30th (M5's slice reached
+none by its 12th). Both are one Metal2 short, at (1385.66, 549.4) um by
+the band's east end, between the root net of a gated clock
+(``clknet_0_g_pair_gate[1].u_left_gate.gated_clk``, on the tree's wide
+rule) and pin A1 of the ``a22oi`` cell beneath it. Rerouting only the two
+named nets, still on the wide rule, left four markers that did not clear
+either, and we stopped that run too.
+
+The slice now routes in two stages. The first route stops after 20
+iterations and is saved (``5_2_route``). The repair stage takes the nets
+named by each remaining marker and those on the cells within 2 um of it,
+removes their wires and the tree's wide rule, gives them new guides by an
+incremental global route, and routes them again (up to three rounds),
+before the antenna rounds as before. On R10 one round rerouted 16 nets
+and left no marker. On M5's routed slice the same stage, run on a report
+that named the two nets, rerouted 12 nets in four minutes and left none.
+
+Sign-off on the first routed slice
+----------------------------------
+
+The first sign-off run on the routed slice failed ``electrical`` (17 of
+19 items) at every corner, on two counts:
+
+- Slew at the SRAMs' constant BIST inputs, slow corner only::
+
+      g_memory[2].u_memory.u_sram/B_BIST_ADDR[9]    0.595200    0.720415   -0.125215 (VIOLATED)
+
+  A tie has no arc, so neither the flow nor sign-off timed these nets in
+  Release 1.0. The inverters now in front of them have arcs, and an
+  ``sg13g2_inv_1`` is too weak for eight SRAM inputs.
+- Fanout on five repair buffers and one inverter, at every corner::
+
+      place1987/X                               8     17     -9 (VIOLATED)
+
+  These are ordinary data nets (``p2_s9`` of lane 0, for example). The
+  setup repair in the global-route stage ran after its design repair and
+  merged loads onto buffers that the design repair had placed.
+
+A repair stage on the routed slice (``5_3_eco``) now upsizes each
+inverter behind a tie that drives SRAM inputs beyond a quarter of its
+``max_capacitance`` (eight ``inv_1`` became ``inv_2``, at 75 to 92 fF),
+runs the design repair again (15 buffers on seven nets: one slew and
+seven fanout violations), legalizes only the new and resized cells, and
+routes the 37 touched nets again, with antenna rounds after. The top's
+repair round after routing sizes its constant inverters the same way.
+
+The stage's first version started the incremental global route after the
+edits. The router then reported no marker, but sign-off's LVS found 15
+nets of the new buffers open (``net2785 is in 9 pieces``), since global
+routing had given them no guides. It now starts ahead of the edits.
