@@ -1,11 +1,7 @@
-# Drive of the inverters behind tie cells on SRAM and block inputs
+# Drive of the inverters behind tie cells on SRAM and block inputs, after edits that move their loads
 
-# An SRAM input allows 0.5952 ns of transition. At the slow corner an sg13g2_inv_1 gave 0.72 ns on about 90 fF and
-# 0.60 ns on less than 75 fF, so an inverter on a block input is held to 15% of its Liberty max_capacitance.
-set ::constant_block_share 0.15
-
-# Upsizes each inverter that a tie drives and that drives a block or SRAM input beyond that share, and returns the
-# resized inverters.
+# Upsizes each inverter that a tie drives and that drives a block or SRAM input beyond constant_block_share of its
+# max_capacitance (flow/lib/ties.tcl), and returns the resized inverters.
 proc size_constant_inverters {} {
   set resized {}
   foreach pair [constant_nets] {

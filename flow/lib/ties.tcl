@@ -14,6 +14,11 @@ set ::tie_cluster_capacitance 0.200
 # The tie's default_max_capacitance, and the inverters with their Liberty max_capacitance, in pF.
 set ::tie_max_capacitance 0.300
 set ::constant_inverters {sg13g2_inv_1 0.3 sg13g2_inv_2 0.6 sg13g2_inv_4 1.2 sg13g2_inv_8 2.4}
+# An SRAM input allows 0.5952 ns of transition, and sign-off times an inverter behind a tie. At the slow corner an
+# sg13g2_inv_1 gave 0.72 ns on about 90 fF and 0.60 ns on less than 75 fF of SRAM inputs, so an inverter on SRAM
+# or block inputs is held to 15% of its max_capacitance, and any other to 80%.
+set ::constant_block_share 0.15
+set ::constant_share 0.8
 # The SRAM pins' max_transition, the smallest of any load, in ns.
 set ::tie_max_transition 0.5952
 
@@ -192,9 +197,15 @@ proc share_tie_cells {label} {
     foreach cluster [make_clusters $entries $::tie_max_half_perimeter] {
       set span [half_perimeter [cluster_box $cluster]]
       set load [expr {[cluster_capacitance $cluster] + 2 * $span * $::tie_wire_capacitance}]
+      set share $::constant_share
+      foreach entry $cluster {
+        if {[[[[lindex $entry 0] getInst] getMaster] isBlock]} {
+          set share $::constant_block_share
+        }
+      }
       set inverter ""
       foreach {master limit} $::constant_inverters {
-        if {1.25 * $load <= $limit} {
+        if {$load <= $share * $limit} {
           set inverter $master
           break
         }

@@ -44,6 +44,8 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
+# Setup repair can merge loads onto a buffer beyond the fanout limit (R10: up to 17), so design repair runs again.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
