@@ -7,7 +7,9 @@ the plan gives the floorplan and clocking.
 
 It describes Release 1.0, commit 65307de. Every figure below comes from
 M5, the release run, which rebuilt both levels from a clean clone of that
-commit (see the runs' record).
+commit (see the runs' record), except in the section on Release 1.1,
+which describes what the repository's head builds now and is not yet
+signed off or released.
 
 Hand-off views
 --------------
@@ -280,6 +282,34 @@ merged, and fails a cumulative metal ratio above 220 (the rule is 200).
 This run stands in for the sign-off tool at the slice's edge; the runs
 record gives its results.
 
+Release 1.1
+-----------
+
+Release 1.1 recovers the area of the tie cells and gives it back as die
+area. The head builds both levels with shared tie cells (see Known
+characteristics) and re-derives the slice's band from the smaller cell
+area at 52% utilization, keeping the SRAM rows, the pin column and the
+pin row. Its figures come from run R10, whose routed slice has not yet
+passed sign-off (runs' record R10).
+
+================== ========================= =========================
+Outline            Release 1.0 (M5)          Release 1.1 (R10)
+================== ========================= =========================
+slice die          1,600.32 x 1,077.30 um    1,600.32 x 1,050.84 um
+slice lane band    268.38 um (71 rows)       241.92 um (64 rows)
+top die            3,256.32 x 2,661.12 um    3,256.32 x 2,608.20 um
+top die area       8,665,458 um2             8,493,134 um2
+top aspect         1.224                     1.248
+================== ========================= =========================
+
+The top's south pins keep their places. Its west pins lie centred on the
+band, so they move down with it by 26.46 um. The table lists each pin
+that moves, from M5's routed top and R10's top floorplan (the flow places
+the pins at the floorplan and never moves them; M5's floorplan and final
+databases give the same places):
+
+.. include:: top_pin_moves.rst
+
 Known characteristics
 ---------------------
 
@@ -296,7 +326,7 @@ Known characteristics
   an inverter, and up to eight inverters behind one tie (plan, Tie
   cells). On R10 a slice has 65 ties and 434 inverters, 0.17% and 1.01%
   of its cell area with the ties, where Release 1.0 had 3,424 ties
-  (8.2%); the top has @TOPTIES@. A tie cell has no timing arc, so the
+  (8.2%); the top has 69 ties and 426 inverters at placement. A tie cell has no timing arc, so the
   sign-off tool checks neither capacitance nor fanout on a tie's net; the
   flow checks every constant net for loads, capacitance and wire
   transition on the placed and routed levels, and the inverters, which

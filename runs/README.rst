@@ -28,7 +28,13 @@ M4    04de9e2   sign-off (whole)  slice    +0.300  0        +0.078   0         0
 M4    04de9e2   sign-off (whole)  top      +0.669  0        +0.101   0         0          274,540 (own cells)
 M5    65307de   sign-off (whole)  slice    +0.300  0        +0.078   0         0          303,386
 M5    65307de   sign-off (whole)  top      +0.669  0        +0.101   0         0          274,540 (own cells)
+R10   b131c13   routed, sign-off  slice    +0.390  0        +0.227   0         0 (router) 282,491
+                stopped
 ===== ========= ================= ======== ======= ======== ======== ========= ========== ===================
+
+R10's timing is the flow's at global route (slow corner), before the
+routed repair round; its sign-off run failed ``electrical`` and was
+stopped before DRC (record R10).
 
 From R4 on the RTL is frozen (see below). R4 is ``SIGNOFF PASS``. R6's flow
 is cabebd1 with the timing round and final stage of 1d26925 (record R6).
@@ -127,3 +133,4 @@ Records
 * `R8, R9 and F4: the branch matched on extracted wires, output buffers at drive 4 <r8_r9_top.rst>`_
 * `A1, M3, M3X and M4: antennas inside the SRAMs, the extracted rounds' buffers, the head from a clean clone <m3_m4.rst>`_
 * `M5: the release run of Release 1.0 <m5_release.rst>`_
+* `R10: shared tie cells and the smaller slice (not signed off) <r10_ties.rst>`_

@@ -126,14 +126,64 @@ The first sign-off run on the routed slice failed ``electrical`` (17 of
   merged loads onto buffers that the design repair had placed.
 
 A repair stage on the routed slice (``5_3_eco``) now upsizes each
-inverter behind a tie that drives SRAM inputs beyond a quarter of its
-``max_capacitance`` (eight ``inv_1`` became ``inv_2``, at 75 to 92 fF),
-runs the design repair again (15 buffers on seven nets: one slew and
-seven fanout violations), legalizes only the new and resized cells, and
-routes the 37 touched nets again, with antenna rounds after. The top's
-repair round after routing sizes its constant inverters the same way.
+inverter behind a tie that drives SRAM or block inputs, runs the design
+repair again, legalizes only the new and resized cells, and routes the
+touched nets again, with antenna rounds after. The top's repair round
+after routing sizes its constant inverters the same way. It took four
+passes:
 
-The stage's first version started the incremental global route after the
-edits. The router then reported no marker, but sign-off's LVS found 15
-nets of the new buffers open (``net2785 is in 9 pieces``), since global
-routing had given them no guides. It now starts ahead of the edits.
+==== ================================ ============ ==================== =====================================
+Pass Settings                         Upsized      Design repair        Result
+==== ================================ ============ ==================== =====================================
+1    25% of max_capacitance, margins  8 to inv_2   15 buffers, 7 nets   sign-off LVS: 15 nets of the new
+     20%, incremental route started                                     buffers open (``net2785 is in 9
+     after the edits                                                    pieces``), since global routing had
+                                                                        given them no guides
+2    as 1, incremental route started  8 to inv_2   15 buffers, 7 nets   sign-off ``electrical``, slow corner:
+     ahead of the edits                                                 up to 0.5995 ns on SRAM BIST address
+                                                                        inputs, 303 fF on one repaired net
+                                                                        (300)
+3    15% of max_capacitance, margins  119 to inv_2 33 buffers, 1 sized  stopped (DPL-0033): the resized cell
+     40%                                                                was held in place
+4    as 3, every cell whose master    119 to inv_2 33 buffers, 1 sized  224 nets rerouted, no marker or
+     changed free to move                                               antenna; sign-off ``electrical``
+                                                                        worse, see below
+==== ================================ ============ ==================== =====================================
+
+The fourth pass's sign-off run failed ``electrical`` again (9 of 19
+items), now at every corner, with a repaired net far over its limit and
+slews of several nanoseconds at the slow corner::
+
+    place1675/X                           300.000000  552.357910 -252.357895 (VIOLATED)
+    ANTENNA_89/A                            2.507400    4.838433   -2.331033 (VIOLATED)
+
+Design repair on a routed slice works from placement estimates, and with
+40% margins it rebuffered nets whose routed wires it could not see. A
+routed repair round is the wrong place for both faults, since each has
+its cause earlier in the flow. So the repair stage is gone again, and:
+
+- the tie step sizes each inverter when it creates it: at most 15% of
+  its ``max_capacitance`` where the cluster holds SRAM or block inputs,
+  80% elsewhere;
+- the global-route stage runs design repair once more after its setup
+  and hold repair, before the incremental route.
+
+The top's routed round keeps the inverter check as a guard for loads
+that its own repair moves. These changes need the slice rebuilt from
+global placement (run R11), which had not finished when this record was
+written; R10 is therefore not signed off.
+
+Other cells
+-----------
+
+We looked at what else in the placed slice serves no function, on R10's
+routed slice (before the repair stage). Of 2,577 buffers, 193 drive
+exactly one other buffer: 75 are hold buffers in front of an input port's
+buffer (hold delay, so they serve), most of the rest belong to the clock
+trees, and 16 are pairs of repair buffers in series. No report shows any
+of the 16 to be redundant (each pair may serve a long wire's slew), so
+none was removed::
+
+    buffers 2577, driving exactly one buffer: 193
+      pair hold->input 75
+      pair place->place 16

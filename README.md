@@ -65,6 +65,33 @@ the thinnest margins are flat cycle B at +0.347 ns (slow) and hold at
 and, for a release of over 10,000 cells, left the kit's extra rules out;
 the blocks carry no density fill, which is left to the chip's assembly.
 
+**Release 1.1, in progress.** The head of the repository no longer
+builds Release 1.0: it shares the tie cells and re-derives the slice's
+outline from the smaller cell area, and the table above stays Release
+1.0's until Release 1.1 is signed off. Where Release 1.0 gave every
+constant input its own tie (3,424 in a slice, 8.2% of its cell area), the
+flow now puts up to eight nearby inputs behind an inverter and up to eight
+inverters behind one tie. Run R10 (record runs/r10_ties.rst):
+
+| Figure | Release 1.0 (M5) | Head (R10) |
+|---|---|---|
+| Slice tie cells, share of cell area | 3,424, 8.19% | 65, 0.17% (with 434 inverters: 1.09%) |
+| Top tie cells at placement | 2,996 | 69, with 426 inverters |
+| Slice die | 1,600.32 x 1,077.30 um (1,724,025 um2) | 1,600.32 x 1,050.84 um (1,681,680 um2) |
+| Top die | 3,256.32 x 2,661.12 um (8,665,458 um2) | 3,256.32 x 2,608.20 um (8,493,134 um2) |
+| Slice utilization, routed | 51.45% | 51.7% |
+
+R10 is not signed off. Its routed slice failed sign-off's `electrical`
+check: the inverters now in front of the SRAMs' constant inputs are timed,
+and an `sg13g2_inv_1` drove eight of them at 0.72 ns against 0.5952 ns;
+setup repair had also left buffers over the fanout limit. A repair round
+on the routed slice made it worse, so the tie step now sizes those
+inverters when it creates them and the global-route stage repairs design
+again after setup repair. That build (R11), the top on it, sign-off with
+a renewed record and the release run from a clean clone are still to
+run. Release 1.0 is rebuilt from its commit: `git clone` the repository,
+`git checkout 65307de`, and run `make release` with an empty `build/`.
+
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
@@ -98,5 +125,6 @@ the strict antenna deck above stands in.
     make release        # make signoff, then make views, then the sign-off tool's release bars at both levels
     make views          # every hand-off view of both levels (GDS, LEF, Liberty and SPEF at three corners, netlist, SDCs), checked
     make antenna-strict # the strict antenna deck on the routed top with slices and SRAMs merged (part of make signoff)
+    make pin-moves PIN_RUN=NAME  # the routed top's pin places and the table of pins moved since Release 1.0
 
 `make check` is what CI runs (`.ci/run`). Build results go under `build/`.
