@@ -491,8 +491,9 @@ Bounds
   0.72 ns on about 90 fF of SRAM inputs and 0.60 ns on less than 75 fF
   (run R10), so an inverter that drives SRAM or block inputs is held to
   15% of its Liberty ``max_capacitance`` (45 fF for an ``_inv_1``), and
-  the routed levels' repair stage upsizes it where its pins and wire
-  exceed that.
+  any other to 80%. The tie step sizes each inverter so when it creates
+  it, and the top's repair round after routing checks them again, since
+  its repair can move loads.
 - **Cluster boxes, from the rows' pitch.** Each cluster's pins lie within
   a bounding box of at most 40 row pitches (151.2 um) half-perimeter, and
   each tie's inverters within 80 row pitches (302.4 um). A Steiner tree
@@ -535,7 +536,8 @@ on the others, by value, at their placed positions with their Liberty
 capacitance. It cuts each value's pins along the longer side of their
 bounding box, each part taking pins in proportion to its share of the
 clusters, and cuts a cluster again while its box or its pins exceed the
-bounds. Each cluster gets the smallest inverter that drives it, at the
+bounds. Each cluster gets the smallest inverter that drives it within
+those shares, at the
 centre of the cluster's former ties, and the inverters are cut into
 clusters in the same way, each behind a new tie at their centre. The
 former ties and their nets go, and detailed placement then legalizes the
