@@ -170,8 +170,24 @@ its cause earlier in the flow. So the repair stage is gone again, and:
 
 The top's routed round keeps the inverter check as a guard for loads
 that its own repair moves. These changes need the slice rebuilt from
-global placement (run R11), which had not finished when this record was
-written; R10 is therefore not signed off.
+global placement (run R11). R10 is therefore not signed off.
+
+R11 (commit 215a95a) reached global route with no overflow, setup
++0.479 ns and hold +0.221 ns at the slow corner. The tie step sized 78
+of the 434 inverters as ``_inv_2`` (the SRAM clusters). The second design
+repair found one slew violation and no fanout violation, but an STA check
+of the stage's database (placement estimates, slow corner) still shows
+two nets over the fanout limit::
+
+    place1937/X                               8     13     -5 (VIOLATED)
+    fanout1017/X                              8      9        (VIOLATED)
+
+``place1937`` drives three SRAM inputs, two buffers and nine
+``sg13g2_antennanp`` diodes that the stage's antenna repair put on after
+the design repair, and sign-off counts each diode as a load (R10's
+sign-off listed the same net at 13). The antenna repair therefore has to
+keep each net within the fanout limit too, which is not done yet. R11's
+detailed route had not finished when the session's work was recorded.
 
 Other cells
 -----------

@@ -87,9 +87,12 @@ and an `sg13g2_inv_1` drove eight of them at 0.72 ns against 0.5952 ns;
 setup repair had also left buffers over the fanout limit. A repair round
 on the routed slice made it worse, so the tie step now sizes those
 inverters when it creates them and the global-route stage repairs design
-again after setup repair. That build (R11), the top on it, sign-off with
-a renewed record and the release run from a clean clone are still to
-run. Release 1.0 is rebuilt from its commit: `git clone` the repository,
+again after setup repair. That build (R11) reached global route with no
+overflow (setup +0.479 ns, hold +0.221 ns, slow corner), but one SRAM
+address net there carries nine antenna diodes, which sign-off counts as
+loads (fanout 13 against 8), so the antenna repair must also respect the
+fanout limit. R11's routing, the top on it, sign-off with a renewed
+record and the release run from a clean clone are still to run. Release 1.0 is rebuilt from its commit: `git clone` the repository,
 `git checkout 65307de`, and run `make release` with an empty `build/`.
 
 The specification is [doc/plan.rst](doc/plan.rst) with
