@@ -186,8 +186,20 @@ two nets over the fanout limit::
 ``sg13g2_antennanp`` diodes that the stage's antenna repair put on after
 the design repair, and sign-off counts each diode as a load (R10's
 sign-off listed the same net at 13). The antenna repair therefore has to
-keep each net within the fanout limit too, which is not done yet. R11's
-detailed route had not finished when the session's work was recorded.
+keep each net within the fanout limit too. R11's detailed route was
+stopped for that.
+
+R12 (global route only) runs design repair once more after the antenna
+repair, followed by an incremental route. It found one slew and two
+fanout violations and inserted three buffers; the antenna check then
+found none, and timing at global route stayed at setup +0.479 ns and hold
++0.221 ns. The same STA check on its database shows no fanout violation
+but a new slew of 1.12 ns against 0.60 ns at ``g_memory[1]``'s
+``A_MEN``, which one of the new buffers (``fanout2752``, an
+``sg13g2_buf_1``) now drives together with four diodes. That check uses
+placement estimates (on M5's global-route database it lists three fanout
+violations that M5's sign-off did not report), so R12 has to be routed
+and signed off before either figure counts.
 
 Other cells
 -----------

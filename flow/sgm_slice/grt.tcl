@@ -51,7 +51,15 @@ detailed_placement
 global_route -end_incremental
 
 # antennas
+# Sign-off counts each diode as a load, and on the 64-row band one SRAM address net took nine (fanout 13, R11), so
+# design repair runs once more after them.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+global_connect
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 global_connect
 check_placement -verbose
 check_antennas -report_file $report_dir/5_1_grt.antenna.rpt

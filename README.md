@@ -90,9 +90,10 @@ inverters when it creates them and the global-route stage repairs design
 again after setup repair. That build (R11) reached global route with no
 overflow (setup +0.479 ns, hold +0.221 ns, slow corner), but one SRAM
 address net there carries nine antenna diodes, which sign-off counts as
-loads (fanout 13 against 8), so the antenna repair must also respect the
-fanout limit. R11's routing, the top on it, sign-off with a renewed
-record and the release run from a clean clone are still to run. Release 1.0 is rebuilt from its commit: `git clone` the repository,
+loads (fanout 13 against 8). The global-route stage now repairs design
+once more after the antenna repair (R12, judged at global route only).
+Routing R12, the top on it, sign-off with a renewed record and the
+release run from a clean clone are still to run. Release 1.0 is rebuilt from its commit: `git clone` the repository,
 `git checkout 65307de`, and run `make release` with an empty `build/`.
 
 The specification is [doc/plan.rst](doc/plan.rst) with
