@@ -324,7 +324,7 @@ Known characteristics
   each SRAM pin that the RTL holds, a tie cell. After global placement
   the flow puts each cluster of up to eight nearby constant inputs behind
   an inverter, and up to eight inverters behind one tie (plan, Tie
-  cells). On R10 a slice has 65 ties and 434 inverters, 0.17% and 1.01%
+  cells). On R10 a slice has 65 ties and 434 inverters, 0.17% and 1.09%
   of its cell area with the ties, where Release 1.0 had 3,424 ties
   (8.2%); the top has 69 ties and 426 inverters at placement. A tie cell has no timing arc, so the
   sign-off tool checks neither capacitance nor fanout on a tie's net; the
