@@ -455,7 +455,7 @@ Limit                                Value        Source
 ==================================== ============ ==============================
 fanout, every output                 8            ``default_max_fanout``
 capacitance, tie output              0.300 pF     ``default_max_capacitance``
-capacitance, ``sg13g2_inv_1`` output 0.300 pF     cell (``_inv_2`` 0.6, ``_inv_4`` 1.2)
+capacitance, ``sg13g2_inv_1`` output 0.300 pF     cell (``_inv_2`` 0.6 up to ``_inv_16`` 4.8)
 transition, standard cell inputs     2.5074 ns    ``default_max_transition``
 transition, SRAM inputs              0.5952 ns    SRAM Liberty
 ==================================== ============ ==============================
@@ -474,9 +474,11 @@ Bounds
   an ``sg13g2_inv_1``. A register's ``RESET_B`` is 4.83 fF (slow) to
   5.10 fF (typical) and the SRAM's held pins 3.9 to 14.0 fF, so clusters of
   registers and SRAM pins fill on the fanout limit first. The slice's
-  input pins, as its Liberty view gives them at the top, are 37 to 317 fF,
-  so a constant slice input gets a cluster of its own, behind an
-  inverter sized for it.
+  input pins, as its Liberty view gives them at the top, are 37 to 317 fF
+  in Release 1.0's views and up to 396 fF in run R12's, so a constant
+  slice input gets a cluster of its own, behind an inverter sized for it.
+  At 15% of ``max_capacitance`` (below) 396 fF needs an ``_inv_16``, so
+  the list of inverters runs from ``_inv_1`` to ``_inv_16``.
 - **Wire.** Sign-off scales the slow corner's wire capacitance by 1.12, to
   0.194 fF/um, and the resistance likewise to 2.32 ohm/um. The worst
   cluster of eight 14.0 fF SRAM pins leaves 188 fF of an ``_inv_1``'s

@@ -13,7 +13,10 @@ set ::tie_wire_resistance [expr {1.12 * 2.07259e-3}]
 set ::tie_cluster_capacitance 0.200
 # The tie's default_max_capacitance, and the inverters with their Liberty max_capacitance, in pF.
 set ::tie_max_capacitance 0.300
-set ::constant_inverters {sg13g2_inv_1 0.3 sg13g2_inv_2 0.6 sg13g2_inv_4 1.2 sg13g2_inv_8 2.4}
+# The top ties slice inputs whose pin capacitance in the slice's Liberty view reaches 0.396 pF on one wire (R12's
+# views), more than 15% of an inv_8, so the list ends at inv_16. A slice's own clusters stay under 0.26 pF (0.2 pF
+# of pins and at most 59 fF of wire), which an inv_8 takes at 15%, so inv_16 never serves there.
+set ::constant_inverters {sg13g2_inv_1 0.3 sg13g2_inv_2 0.6 sg13g2_inv_4 1.2 sg13g2_inv_8 2.4 sg13g2_inv_16 4.8}
 # An SRAM input allows 0.5952 ns of transition, and sign-off times an inverter behind a tie. At the slow corner an
 # sg13g2_inv_1 gave 0.72 ns on about 90 fF and 0.60 ns on less than 75 fF of SRAM inputs, so an inverter on SRAM
 # or block inputs is held to 15% of its max_capacitance, and any other to 80%.

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/sgm_slice/setup.tcl
 source $::env(FLOW_DIR)/lib/backend.tcl
-read_db $build_dir/5_2_drt.odb
+read_db $build_dir/5_3_eco.odb
 
 # Fill has no decap: the kit's decap cells break Metal1 spacing (M1.b) beside routed wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

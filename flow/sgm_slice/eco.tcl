@@ -1,0 +1,90 @@
+# sgm_slice electrical ECO, second session: the sizes that flow/sgm_slice/eco_size.tcl chose, on the routed slice
+#
+# The resized cells find free sites while every other cell stays put, the nets on them are routed again, and the
+# result is checked on new extraction at each corner before the database takes its stage's name.
+
+source $::env(FLOW_DIR)/sgm_slice/setup.tcl
+source $::env(FLOW_DIR)/lib/backend.tcl
+source $::env(FLOW_DIR)/lib/eco.tcl
+set corners {slow typ fast}
+load_corners 5_2_drt $corners 0
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set block [ord::get_db_block]
+
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal4 0.15
+global_route -start_incremental
+set resized {}
+set file [open $report_dir/5_3_eco.sizes]
+foreach line [split [read $file] \n] {
+  if {[llength $line] == 0} {
+    continue
+  }
+  lassign $line name master
+  set inst [$block findInst $name]
+  if {[llength $line] != 2 || $inst eq "NULL" || [[ord::get_db] findMaster $master] eq "NULL"} {
+    utl::error FLW 77 "unparsed line in $report_dir/5_3_eco.sizes: $line"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  lappend resized $inst
+}
+close $file
+
+set held {}
+foreach inst [$block getInsts] {
+  if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set touched [dict create]
+foreach inst $resized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_connect
+global_route -end_incremental
+puts "eco: [llength $resized] cell(s) resized, [dict size $touched] net(s) routed again"
+
+if {[llength $resized]} {
+  utl::teeStringBegin
+  detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -droute_end_iter 20 -verbose 1
+  set log [utl::teeStringEnd]
+  set markers -1
+  foreach {line count} [regexp -all -inline -line {Number of violations = (\d+)} $log] {
+    set markers $count
+  }
+  puts "detailed route markers (5_3_eco): $markers"
+  if {$markers != 0} {
+    utl::error FLW 74 "the ECO's route left $markers marker(s), see $report_dir/5_3_eco.drc.rpt"
+  }
+}
+if {[check_antennas -report_file $report_dir/5_3_eco.antenna.rpt]} {
+  utl::error FLW 75 "the ECO's route breaks an antenna rule, see $report_dir/5_3_eco.antenna.rpt"
+}
+
+# The database is written under a temporary name and takes the stage's name only once the check below passes.
+write_db $build_dir/5_3_eco.unchecked.odb
+read_extracted 5_3_eco_after $corners
+read_tree_constraints
+set left [electrical_violators 5_3_eco_after]
+puts "eco: [llength $left] pin(s) over a slew or capacitance limit after"
+if {[llength $left]} {
+  utl::error FLW 76 "pins still over their limit after the ECO: $left"
+}
+file rename -force $build_dir/5_3_eco.unchecked.odb $build_dir/5_3_eco.odb

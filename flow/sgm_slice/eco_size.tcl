@@ -1,0 +1,25 @@
+# sgm_slice electrical ECO, first session: the new sizes of the drivers of pins over a slew or capacitance limit
+#
+# Design repair after the global-route antenna repair splits nets for fanout and sizes the new buffers on
+# global-route parasitics. In R12 it left a buf_1 driving 737 um of routed wire to one SRAM enable, 1.55 ns of slew
+# against the SRAM pin's 0.5952 ns at the slow corner. This session reads the routed slice with extracted
+# parasitics at each corner and upsizes the driver of every pin over its limit within its buffer or inverter
+# family, until a slew is within 80% of its limit. A driver outside those families stops the stage. The sizes go
+# to reports/5_3_eco.sizes, which flow/sgm_slice/eco.tcl applies.
+
+source $::env(FLOW_DIR)/sgm_slice/setup.tcl
+source $::env(FLOW_DIR)/lib/backend.tcl
+source $::env(FLOW_DIR)/lib/eco.tcl
+set corners {slow typ fast}
+load_corners 5_2_drt $corners 0
+read_extracted 5_3_eco_before $corners
+read_tree_constraints
+
+set violators [electrical_violators 5_3_eco_before]
+puts "eco: [llength $violators] pin(s) over a slew or capacitance limit before"
+set sizes [size_violator_drivers $violators 0.8]
+set file [open $report_dir/5_3_eco.sizes w]
+dict for {name master} $sizes {
+  puts $file "$name $master"
+}
+close $file
