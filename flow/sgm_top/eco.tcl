@@ -39,10 +39,13 @@ repair_timing -setup -setup_margin 0.05
 # inputs' transition limit.
 size_constant_inverters
 
-# Routed cells stay put while the new ones find free sites.
+# Routed cells stay put while the new and resized ones find free sites. A resized cell held in place overlapped its
+# neighbours (R13: seven constant inverters grown by size_constant_inverters, DPL-0033).
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
