@@ -235,10 +235,11 @@ result tie_setting [string is integer -strict $tie_max_loads] tie_max_loads=$tie
 if {![string is integer -strict $tie_max_loads]} {
   exit 1
 }
+# Antenna diodes aside: sign-off counts a diode as capacitance, not as fanout, and a diode holds no constant.
 proc net_load_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
       lappend pins $iterm
     }
   }

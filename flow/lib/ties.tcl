@@ -54,6 +54,19 @@ proc net_loads {net} {
   return $loads
 }
 
+# The loads that count against the fanout limit: every load pin but an antenna diode's. Sign-off counts a diode as
+# capacitance and not as fanout, and the routed top's antenna repair puts diodes on constant nets (R13: one on an
+# inverter's net of eight inputs). A diode's pin capacitance still counts.
+proc fanout_loads {net} {
+  set loads {}
+  foreach iterm [net_loads $net] {
+    if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 # Liberty capacitance of a load pin at the slow corner, in pF.
 proc pin_capacitance {iterm} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -343,7 +356,7 @@ proc report_tie_nets {label {routed 0}} {
         set pins [expr {$pins + [pin_capacitance $iterm]}]
       }
     }
-    set loads [expr {[llength [net_loads $net]] + [llength [$net getBTerms]]}]
+    set loads [expr {[llength [fanout_loads $net]] + [llength [$net getBTerms]]}]
     set span [half_perimeter [cluster_box $entries]]
     set length [expr {2 * $span}]
     if {$routed} {
