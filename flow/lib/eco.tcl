@@ -106,3 +106,97 @@ proc size_violator_drivers {violators slew_share} {
   }
   return $sizes
 }
+
+# The cumulative metal-to-gate ratio of a net without any diode's credit, the largest over its layers, from the
+# router's checker. A report without a ratio stops the stage.
+proc gate_only_ratio {net_name} {
+  utl::redirectStringBegin
+  check_antennas -net $net_name -verbose
+  set text [utl::redirectStringEnd]
+  set ratios [regexp -all -inline {Cumulative area ratio:\s+([\d.]+)\s*\n\s*Required ratio:\s+[\d.]+ \(Cumulative area\)} $text]
+  if {![llength $ratios]} {
+    utl::error FLW 78 "no cumulative area ratio for $net_name"
+  }
+  set worst 0.0
+  foreach {match ratio} $ratios {
+    set worst [expr {max($worst, $ratio)}]
+  }
+  return $worst
+}
+
+# SRAM inputs whose net gathers more than share of the rule's ratio of 200 without a diode's credit, and that have no
+# sg13g2_antennanp within reach um of the pin, as {iterm ratio}.
+#
+# The router's checker credits the driver's diffusion at every layer, but the strict deck credits a diode only on
+# the layers up to those that join it to the gate. On R13 a net into g_memory[1] that the checker passed reached
+# 227.2 on Metal3 in the strict deck, inside the SRAM.
+proc sram_inputs_without_diode {share reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  set ratios [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      if {![dict exists $ratios [$net getName]]} {
+        dict set ratios [$net getName] [gate_only_ratio [$net getName]]
+      }
+      set ratio [dict get $ratios [$net getName]]
+      if {$ratio <= $share * 200.0} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok px py
+      set covered 0
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+          continue
+        }
+        lassign [$other getAvgXY] ok dx dy
+        if {abs($dx - $px) + abs($dy - $py) <= $reach * $dbu} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        lappend found [list $iterm $ratio]
+      }
+    }
+  }
+  return $found
+}
+
+# A diode for each listed SRAM input, beside the SRAM's edge below the pin and outside its halo, for detailed
+# placement to legalize.
+proc place_sram_pin_diodes {entries halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes {}
+  foreach entry $entries {
+    lassign $entry iterm ratio
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    lassign [$iterm getAvgXY] ok px py
+    set gap [expr {round(($halo + 1.0) * $dbu)}]
+    if {$py - [$box yMin] < [$box yMax] - $py} {
+      set y [expr {[$box yMin] - $gap - [$master getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + $gap}]
+    }
+    set name "sram_diode_[llength $diodes]"
+    set diode [odb::dbInst_create $block $master $name]
+    [$diode findITerm A] connect [$iterm getNet]
+    $diode setLocation $px $y
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+    puts [format "eco: diode %s for %s/%s (ratio %.1f without a diode)" $name [$inst getName] \
+      [[$iterm getMTerm] getName] $ratio]
+  }
+  return $diodes
+}

@@ -1,4 +1,5 @@
-# sgm_slice electrical ECO, second session: the sizes that flow/sgm_slice/eco_size.tcl chose, on the routed slice
+# sgm_slice electrical ECO, second session: the sizes that flow/sgm_slice/eco_size.tcl chose, and diodes at SRAM
+# inputs that the strict antenna deck would report, on the routed slice
 #
 # The resized cells find free sites while every other cell stays put, the nets on them are routed again, and the
 # result is checked on new extraction at each corner before the database takes its stage's name.
@@ -31,9 +32,15 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
+# SRAM inputs over 80% of the antenna rule without a diode's credit get a diode beside the SRAM's edge, outside the
+# floorplan's halo of 15.12 um, unless one lies within 40 um of the pin (flow/lib/eco.tcl).
+set diode_pins [sram_inputs_without_diode 0.8 40.0]
+set diodes [place_sram_pin_diodes $diode_pins 15.12]
+puts "eco: [llength $diodes] diode(s) at SRAM inputs"
+
 set held {}
 foreach inst [$block getInsts] {
-  if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$inst ni $resized && $inst ni $diodes && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -44,7 +51,7 @@ foreach inst $held {
 }
 check_placement -verbose
 set touched [dict create]
-foreach inst $resized {
+foreach inst [concat $resized $diodes] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -61,7 +68,7 @@ global_connect
 global_route -end_incremental
 puts "eco: [llength $resized] cell(s) resized, [dict size $touched] net(s) routed again"
 
-if {[llength $resized]} {
+if {[llength $resized] || [llength $diodes]} {
   utl::teeStringBegin
   detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -droute_end_iter 20 -verbose 1
   set log [utl::teeStringEnd]
@@ -76,6 +83,11 @@ if {[llength $resized]} {
 }
 if {[check_antennas -report_file $report_dir/5_3_eco.antenna.rpt]} {
   utl::error FLW 75 "the ECO's route breaks an antenna rule, see $report_dir/5_3_eco.antenna.rpt"
+}
+
+set left [sram_inputs_without_diode 0.8 40.0]
+if {[llength $left]} {
+  utl::error FLW 79 "SRAM inputs over 80% of the antenna rule still without a diode in reach: [llength $left]"
 }
 
 # The database is written under a temporary name and takes the stage's name only once the check below passes.
