@@ -124,12 +124,31 @@ proc gate_only_ratio {net_name} {
   return $worst
 }
 
-# SRAM inputs whose net gathers more than share of the rule's ratio of 200 without a diode's credit, and that have no
-# sg13g2_antennanp within reach um of the pin, as {iterm ratio}.
+# The layers of a net's routed wire.
+proc wire_layers {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layers [dict create]
+  while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL"} {
+      dict set layers [$layer getName] 1
+    }
+  }
+  return [dict keys $layers]
+}
+
+# SRAM inputs whose net gathers more than share of the rule's ratio of 200 without a diode's credit, or climbs to
+# Metal4, and that have no sg13g2_antennanp within reach um of the pin, as {iterm ratio}.
 #
 # The router's checker credits the driver's diffusion at every layer, but the strict deck credits a diode only on
-# the layers up to those that join it to the gate. On R13 a net into g_memory[1] that the checker passed reached
-# 227.2 on Metal3 in the strict deck, inside the SRAM.
+# the layers up to those that join it to the gate. On R13 and R14 the strict deck reported 227.2 on Metal3 inside
+# g_memory[1], behind pins of a constant net whose only path to its inverter runs on Metal4 (tie_share_zero_403),
+# which the checker's ratios put far under the rule.
 proc sram_inputs_without_diode {share reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -148,7 +167,7 @@ proc sram_inputs_without_diode {share reach} {
         dict set ratios [$net getName] [gate_only_ratio [$net getName]]
       }
       set ratio [dict get $ratios [$net getName]]
-      if {$ratio <= $share * 200.0} {
+      if {$ratio <= $share * 200.0 && "Metal4" ni [wire_layers $net]} {
         continue
       }
       lassign [$iterm getAvgXY] ok px py
@@ -189,7 +208,11 @@ proc place_sram_pin_diodes {entries halo} {
     } else {
       set y [expr {[$box yMax] + $gap}]
     }
-    set name "sram_diode_[llength $diodes]"
+    set index [llength $diodes]
+    while {[$block findInst "sram_diode_$index"] ne "NULL"} {
+      incr index
+    }
+    set name "sram_diode_$index"
     set diode [odb::dbInst_create $block $master $name]
     [$diode findITerm A] connect [$iterm getNet]
     $diode setLocation $px $y

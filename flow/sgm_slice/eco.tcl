@@ -8,7 +8,8 @@ source $::env(FLOW_DIR)/sgm_slice/setup.tcl
 source $::env(FLOW_DIR)/lib/backend.tcl
 source $::env(FLOW_DIR)/lib/eco.tcl
 set corners {slow typ fast}
-load_corners 5_2_drt $corners 0
+load_corners $::env(ECO_INPUT) $corners 0
+file delete -force $build_dir/5_3_eco.unchecked.odb
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set block [ord::get_db_block]
 
@@ -32,9 +33,45 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-# SRAM inputs over 80% of the antenna rule without a diode's credit get a diode beside the SRAM's edge, outside the
-# floorplan's halo of 15.12 um, unless one lies within 40 um of the pin (flow/lib/eco.tcl).
+# SRAM inputs over 80% of the antenna rule without a diode's credit, or on a net that climbs to Metal4, get a diode
+# beside the SRAM's edge, outside the floorplan's halo of 15.12 um, unless one lies within 40 um of the pin
+# (flow/lib/eco.tcl).
 set diode_pins [sram_inputs_without_diode 0.8 40.0]
+# and the SRAM inputs that the strict deck showed to need one (flow/sgm_slice/antenna_pins.txt)
+proc listed_antenna_pins {} {
+  set block [ord::get_db_block]
+  set pins {}
+  set file [open $::env(FLOW_DIR)/sgm_slice/antenna_pins.txt]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    lassign $line name pin
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {[llength $line] != 2 || $inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+      utl::error FLW 80 "unparsed line in antenna_pins.txt: $line"
+    }
+    lappend pins [$inst findITerm $pin]
+  }
+  close $file
+  return $pins
+}
+# whether a diode lies within reach um of a pin, on its net
+proc diode_in_reach {iterm reach} {
+  lassign [$iterm getAvgXY] ok px py
+  foreach other [[$iterm getNet] getITerms] {
+    lassign [$other getAvgXY] ok x y
+    if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp" && abs($x - $px) + abs($y - $py) <= $reach * [[ord::get_db_block] getDbUnitsPerMicron]} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach iterm [listed_antenna_pins] {
+  if {[lsearch -index 0 $diode_pins $iterm] < 0 && ![diode_in_reach $iterm 10.0]} {
+    lappend diode_pins [list $iterm [gate_only_ratio [[$iterm getNet] getName]]]
+  }
+}
 set diodes [place_sram_pin_diodes $diode_pins 15.12]
 puts "eco: [llength $diodes] diode(s) at SRAM inputs"
 
@@ -86,6 +123,11 @@ if {[check_antennas -report_file $report_dir/5_3_eco.antenna.rpt]} {
 }
 
 set left [sram_inputs_without_diode 0.8 40.0]
+foreach iterm [listed_antenna_pins] {
+  if {![diode_in_reach $iterm 40.0]} {
+    lappend left [list $iterm 0]
+  }
+}
 if {[llength $left]} {
   utl::error FLW 79 "SRAM inputs over 80% of the antenna rule still without a diode in reach: [llength $left]"
 }

@@ -5,13 +5,16 @@
 # against the SRAM pin's 0.5952 ns at the slow corner. This session reads the routed slice with extracted
 # parasitics at each corner and upsizes the driver of every pin over its limit within its buffer or inverter
 # family, until a slew is within 80% of its limit. A driver outside those families stops the stage. The sizes go
-# to reports/5_3_eco.sizes, which flow/sgm_slice/eco.tcl applies.
+# to reports/5_3_eco.sizes, which flow/sgm_slice/eco.tcl applies. The stage runs in up to three rounds, each on the
+# last one's result, since the diodes of the first round can lengthen a net past its limit (R16: B_ADDR[9] of two
+# SRAMs).
 
 source $::env(FLOW_DIR)/sgm_slice/setup.tcl
 source $::env(FLOW_DIR)/lib/backend.tcl
 source $::env(FLOW_DIR)/lib/eco.tcl
 set corners {slow typ fast}
-load_corners 5_2_drt $corners 0
+# ECO_INPUT names the routed database: 5_2_drt in the first round, the last round's unchecked result after it.
+load_corners $::env(ECO_INPUT) $corners 0
 read_extracted 5_3_eco_before $corners
 read_tree_constraints
 
