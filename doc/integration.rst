@@ -5,11 +5,10 @@ This note is for the chip team that places ``sgm_top`` in the SoC. The
 ports, registers and resets are specified in the interface document, and
 the plan gives the floorplan and clocking.
 
-It describes Release 1.0, commit 65307de. Every figure below comes from
-M5, the release run, which rebuilt both levels from a clean clone of that
-commit (see the runs' record), except in the section on Release 1.1,
-which describes what the repository's head builds now and is not yet
-signed off or released.
+It describes Release 1.1. Every figure below comes from run R16, which
+built both levels from the inputs of Release 1.1 and signed them off
+(see the runs' record), unless it names another run. Release 1.0 is
+commit 65307de; the section Release 1.1 lists what changed since.
 
 Hand-off views
 --------------
@@ -48,8 +47,8 @@ corner's extracted parasitics and from the SDC without driving cells. The
 top's model is written on the slices' Liberty views at the same corner
 (not flat), with the propagated clock trees, so its setup and hold arcs
 and its clock-to-output delays carry the trees' latency as built (for
-example ``disp_valid`` at 3.97 ns from ``clk`` at the slow corner with no
-load, M5's layout). Each LEF abstract blocks every layer that its level
+example ``disp_valid`` at 4.37 ns from ``clk`` at the slow corner with no
+load, R16's layout; 3.97 ns in Release 1.0). Each LEF abstract blocks every layer that its level
 uses, so a level above routes around it and joins only its pins; the
 top's supply pins are on TopMetal2, the slice's on TopMetal1.
 
@@ -75,7 +74,7 @@ clock-to-output delays and hides hold misses at the top.
 Pins and port budgets
 ---------------------
 
-The pins of ``sgm_top`` (M5's LEF abstract, 3,256.32 x 2,661.12 um) lie on
+The pins of ``sgm_top`` (R16's LEF abstract, 3,256.32 x 2,608.20 um) lie on
 two edges. South, in the vertical channel: ``pix_data``, ``pix_valid``,
 ``pix_ready``, ``disp_data``, ``disp_valid``, ``disp_ready``, ``clk`` and
 ``rst_n`` (38 pins, on Metal2 and Metal4). West, beside the band: the
@@ -84,8 +83,9 @@ AHB-Lite slave (``ahb_*``), ``hclk``, ``hresetn``, ``scan_en``,
 Metal5). The supply pins are on TopMetal2.
 
 Each budget is the delay outside the top, counted from the mean clock
-arrival at the registers, as timed by sign-off (M5: met at every corner in
-both modes):
+arrival at the registers, as timed by sign-off (R16: met at every corner
+in both modes; flat timing misses hold by 0.010 ns on ``pix_data[2]`` at
+the fast corner, see Flat timing):
 
 ================================================ ========== ====================
 Ports                                            Clock      Outside, max (min 0)
@@ -146,22 +146,22 @@ latency matches a slice's internal insertion delay, so that the whole die
 shares one latency. ``hclk`` enters on the west edge and has a tree of its
 own.
 
-The tap arrivals at M5's final layout (flow, extracted; the slices'
+The tap arrivals at R16's final layout (flow, extracted; the slices'
 internal trees follow each tap):
 
 =========== ======== =========== =========== ========= ========= =========
 Tap         Orient   x um        y um        Path um   Slow ns   Fast ns
 =========== ======== =========== =========== ========= ========= =========
-u_slice0    R0       1,523.04    1,080.58    1,710.3   0.979     0.413
-u_slice1    MY       1,733.28    1,080.58    1,710.3   0.977     0.412
-u_slice2    R180     1,733.28    1,580.54    1,706.4   0.977     0.412
-u_slice3    MX       1,523.04    1,580.54    1,706.4   0.979     0.412
-spread                                                 0.003     0.001
+u_slice0    R0       1,523.04    1,054.12    1,683.5   0.967     0.408
+u_slice1    MY       1,733.28    1,054.12    1,683.5   0.971     0.409
+u_slice2    R180     1,733.28    1,554.08    1,679.8   0.971     0.410
+u_slice3    MX       1,523.04    1,554.08    1,679.8   0.967     0.408
+spread                                                 0.004     0.002
 =========== ======== =========== =========== ========= ========= =========
 
-Flat, over every flip-flop and SRAM clock pin of the die (M5,
-``make clock-targets``): insertion delay up to 3.28 ns and block-wide skew
-0.45 ns at the slow corner, 1.40 ns and 0.18 ns at the fast corner (limits
+Flat, over every flip-flop and SRAM clock pin of the die (R16,
+``make clock-targets``): insertion delay up to 3.52 ns and block-wide skew
+0.57 ns at the slow corner, 1.52 ns and 0.25 ns at the fast corner (limits
 5.1 ns and 0.6 ns).
 
 The SoC should drive ``clk`` and ``hclk`` with a driver no weaker than
@@ -196,51 +196,54 @@ all four placements, each placement with the slice's own parasitics and
 the top's parasitics for the wires between them, and times each mode's
 SDC at the slow and the fast corner in a session of its own. A group is
 every path through its slice pins; the census chain and the neighbour
-buses are named at the receiving slice. Worst slack in ns on M5's layout:
+buses are named at the receiving slice. Worst slack in ns on R16's layout:
 
 ============ ========== ========= ========== =========
 Group (func) Setup slow Hold slow Setup fast Hold fast
 ============ ========== ========= ========== =========
-census_chain +7.081     +1.164    +8.672     +0.439
-census_in    +7.058     +1.434    +8.726     +0.490
-cen          +1.405     +1.866    +6.764     +0.648
-nbr_left     +4.338     +1.077    +7.561     +0.407
-nbr_offset   +6.040     +1.352    +8.141     +0.551
-cycle_A      +3.697     +0.904    +7.407     +0.347
-cycle_B      +0.347     +1.628    +6.234     +0.546
-exchange_out +4.128     +0.910    +7.564     +0.340
-exchange_in  +5.689     +1.208    +8.329     +0.407
-cost_sum     +7.150     +0.272    +8.762     +0.082
-cfg          +5.688     +1.826    +8.269     +0.664
-reset        +4.032     +3.084    +7.642     +1.055
-scan_in      +0.726     +1.244    +2.588     +0.456
-scan_out     +1.259     +1.528    +2.740     +0.574
-all          +0.347     +0.263    +2.588     +0.078
+census_chain +7.057     +1.168    +8.665     +0.436
+census_in    +6.847     +1.425    +8.651     +0.477
+cen          +1.316     +1.516    +6.676     +0.497
+nbr_left     +4.360     +1.102    +7.542     +0.420
+nbr_offset   +6.059     +1.330    +8.073     +0.554
+cycle_A      +3.527     +0.977    +7.346     +0.351
+cycle_B      +0.138     +1.952    +6.173     +0.665
+exchange_out +3.873     +0.776    +7.487     +0.287
+exchange_in  +4.534     +1.098    +7.896     +0.369
+cost_sum     +7.057     +0.252    +8.734     +0.050
+cfg          +5.499     +2.255    +8.180     +0.831
+reset        +2.429     +3.279    +7.097     +1.133
+scan_in      +0.218     +1.587    +2.330     +0.631
+scan_out     +1.200     +1.863    +2.730     +0.686
+all          +0.138     +0.017    +2.330     -0.010
 ============ ========== ========= ========== =========
 
 ============= ========== ========= ========== =========
 Group (shift) Setup slow Hold slow Setup fast Hold fast
 ============= ========== ========= ========== =========
-census_chain  +37.081    +1.164    +38.672    +0.439
-census_in     +37.058    +1.434    +38.726    +0.490
-cen           +31.405    +1.866    +36.764    +0.648
-nbr_left      +34.338    +1.077    +37.561    +0.407
-nbr_offset    +36.040    +1.352    +38.141    +0.551
-cycle_A       +33.697    +0.904    +37.407    +0.347
-cycle_B       +30.347    +1.628    +36.234    +0.546
-exchange_out  +34.128    +0.911    +37.564    +0.340
-exchange_in   +35.689    +1.208    +38.329    +0.407
-cost_sum      +37.150    +0.272    +38.762    +0.082
-cfg           +35.688    +1.826    +38.269    +0.664
-reset         +23.686    +3.293    +27.468    +1.167
-scan_in       +26.726    +1.244    +28.588    +0.456
-scan_out      +27.259    +1.528    +28.740    +0.574
-all           +23.686    +0.263    +27.468    +0.078
+census_chain  +37.057    +1.168    +38.665    +0.436
+census_in     +36.847    +1.425    +38.651    +0.477
+cen           +31.316    +1.516    +36.676    +0.497
+nbr_left      +34.360    +1.102    +37.542    +0.420
+nbr_offset    +36.059    +1.330    +38.073    +0.554
+cycle_A       +33.527    +0.977    +37.346    +0.351
+cycle_B       +30.138    +1.952    +36.173    +0.665
+exchange_out  +33.873    +0.776    +37.487    +0.287
+exchange_in   +34.534    +1.098    +37.896    +0.369
+cost_sum      +37.057    +0.252    +38.734    +0.050
+cfg           +35.500    +2.255    +38.180    +0.831
+reset         +21.962    +3.598    +26.869    +1.295
+scan_in       +26.218    +1.587    +28.330    +0.631
+scan_out      +27.201    +1.863    +28.730    +0.686
+all           +21.962    +0.017    +26.869    -0.010
 ============= ========== ========= ========== =========
 
-The die's worst setup path is cycle B at the slow corner; its worst hold
-path lies inside a slice (equal to the slice's own sign-off hold), and the
-worst across a slice boundary is on ``cost_sum``.
+The die's worst setup path is cycle B at the slow corner. Its worst hold
+path, at the fast corner, is a top input port, ``pix_data[2]`` into
+``u_frame_control.slot_pixel[2]_reg``, at -0.010 ns in both modes: a miss
+that is open in Release 1.1's build (the top's own sign-off reads
++0.028 ns there). The worst across a slice boundary is on ``cost_sum``
+(+0.050 ns).
 
 Power
 -----
@@ -249,12 +252,12 @@ The top's grid is on TopMetal2 and is fed at the east and west ends of its
 straps. Each slice takes its supply on TopMetal1 pins from the top's
 grid, and its SRAMs through Metal5 straps across their Metal4 supply pins.
 The static IR-drop limit of 3% per rail is split as 1.5% in the slice and
-1.5% at the top; on M5, 0.064% + 0.074% on VDD and 0.082% + 0.087% on VSS
+1.5% at the top; on R16, 0.076% + 0.102% on VDD and 0.060% + 0.075% on VSS
 (sign-off's static analysis of each level with ideal supplies at its
-supply pins). The die draws 312.4 mW
+supply pins). The die draws 317.2 mW
 on the top bench's workload at the typical corner (sign-off's figure on
-M5, of which 291.7 mW in the slices and SRAMs as macros); a slice alone
-draws 65.4 mW on the slice bench's workload.
+R16, of which 296.4 mW in the slices and SRAMs as macros); a slice alone
+draws 66.6 mW on the slice bench's workload.
 
 Antennas
 --------
@@ -286,16 +289,20 @@ Release 1.1
 -----------
 
 Release 1.1 recovers the area of the tie cells and gives it back as die
-area. The head builds both levels with shared tie cells (see Known
-characteristics) and re-derives the slice's band from the smaller cell
-area at 52% utilization, keeping the SRAM rows, the pin column and the
-pin row. Its figures come from run R10, whose routed slice has not yet
-passed sign-off (runs' record R10).
+area. Both levels share their tie cells (see Known characteristics), and
+the slice's band is re-derived from the smaller cell area at 52%
+utilization, keeping the SRAM rows, the pin column and the pin row. The
+slice's routed database also passes an electrical ECO stage, which
+upsizes drivers of pins over a slew limit and puts diodes at SRAM inputs
+that the strict antenna deck would report. Nothing else changed: the
+RTL, the benches, the constraints, the budgets and the pins' layers are
+Release 1.0's.
 
 ================== ========================= =========================
-Outline            Release 1.0 (M5)          Release 1.1 (R10)
+Outline            Release 1.0 (M5)          Release 1.1 (R16)
 ================== ========================= =========================
 slice die          1,600.32 x 1,077.30 um    1,600.32 x 1,050.84 um
+slice die area     1,724,025 um2             1,681,680 um2
 slice lane band    268.38 um (71 rows)       241.92 um (64 rows)
 top die            3,256.32 x 2,661.12 um    3,256.32 x 2,608.20 um
 top die area       8,665,458 um2             8,493,134 um2
@@ -304,9 +311,8 @@ top aspect         1.224                     1.248
 
 The top's south pins keep their places. Its west pins lie centred on the
 band, so they move down with it by 26.46 um. The table lists each pin
-that moves, from M5's routed top and R10's top floorplan (the flow places
-the pins at the floorplan and never moves them; M5's floorplan and final
-databases give the same places):
+that moves, from M5's and R16's routed tops (the flow places the pins at
+the floorplan and never moves them):
 
 .. include:: top_pin_moves.rst
 
@@ -314,8 +320,8 @@ Known characteristics
 ---------------------
 
 - The slice's input pins carry the wire to their port buffers, which sit
-  in the pin column but not under the pin row: up to 0.32 pF
-  (``nbr_hi_in_offset[4]`` in M5's slow view). The top's flow buffers
+  in the pin column but not under the pin row: up to 0.39 pF
+  (``nbr_hi_in_offset[3]`` in R16's slow view). The top's flow buffers
   each slice input. Pulling the buffers under the pins overflowed the
   slice's global route (Metal3 is the band's only horizontal signal
   layer), so that was not kept.
@@ -324,9 +330,9 @@ Known characteristics
   each SRAM pin that the RTL holds, a tie cell. After global placement
   the flow puts each cluster of up to eight nearby constant inputs behind
   an inverter, and up to eight inverters behind one tie (plan, Tie
-  cells). On R10 a slice has 65 ties and 434 inverters, 0.17% and 1.09%
+  cells). On R16 a slice has 65 ties and 434 inverters, 0.17% and 1.05%
   of its cell area with the ties, where Release 1.0 had 3,424 ties
-  (8.2%); the top has 69 ties and 426 inverters at placement. A tie cell has no timing arc, so the
+  (8.2%); the top has 71 ties and 424 inverters, 0.20% and 1.32%. A tie cell has no timing arc, so the
   sign-off tool checks neither capacitance nor fanout on a tie's net; the
   flow checks every constant net for loads, capacitance and wire
   transition on the placed and routed levels, and the inverters, which
@@ -350,11 +356,22 @@ Known characteristics
   top bench run still passes.
 - Neither level carries metal or Activ density fill, only filler cells.
   Sign-off's DRC did not check density, and for a release of over 10,000
-  cells it leaves the kit's extra rules out (M5, both levels). Fill and
+  cells it leaves the kit's extra rules out (R16 and M5, both levels). Fill and
   the density check are left to the chip's assembly.
 - Estimates: the kit's extraction rules are nominal; sign-off and the
   flow take the slow and fast corners' wire capacitance as 1.12 and 0.88
   times it. The SRAM's views are the kit's own at each corner.
-- The thinnest margins of M5: flat cycle B +0.347 ns (slow), fast-corner
-  hold +0.078 ns inside the slice, +0.082 ns across the slice boundary on
-  ``cost_sum``.
+- The slice's routed database passes an electrical ECO stage
+  (``flow/sgm_slice/eco.tcl``): it upsizes the drivers of pins over a
+  slew limit on extracted wires (on R16 one buffer to ``_buf_4`` on an
+  SRAM enable and one to ``_buf_8`` on an SRAM address net) and puts an
+  ``sg13g2_antennanp`` beside each SRAM input whose net the strict
+  antenna deck could report (108 diodes on R16).
+- Open in Release 1.1's build (R16): the strict antenna deck reports one
+  gate inside ``g_memory[1]`` of each slice at 220.04 on Metal2 (limit
+  220, rule 200), and flat hold misses by 0.010 ns on ``pix_data[2]`` at
+  the fast corner. The runs' record R12 to R16 gives what is known of
+  each.
+- The thinnest met margins of R16: the slice's fast-corner hold
+  +0.020 ns, flat cycle B +0.138 ns (slow), and +0.050 ns across the
+  slice boundary on ``cost_sum`` (fast).

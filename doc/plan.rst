@@ -356,16 +356,20 @@ a reset holds its pin high with a tie cell. Synthesis gives each such pin,
 and each SRAM pin that the RTL holds, a tie cell of its own; placement then
 shares them (Floorplan, Tie cells).
 
-As built (run M5, sign-off's counts), the planned size is corrected to
-what ``LANES`` = 8 gives; nothing is padded and no function is cut:
+As built (run R16, the build of Release 1.1, sign-off's counts), the
+planned size is corrected to what ``LANES`` = 8 gives; nothing is padded
+and no function is cut:
 
 =============================== =============== =============== ==============
 Level                           Logic cells     Placed cells    Registers
 =============================== =============== =============== ==============
-slice (each of four)            11,823          18,003          2,419
-top's own cells                 9,689           16,340          2,330
-die (top and four slices)       56,981          88,352          12,006
+slice (each of four)            11,823          15,263          2,419
+top's own cells                 9,689           13,823          2,330
+die (top and four slices)       56,981          74,875          12,006
 =============================== =============== =============== ==============
+
+Release 1.0 (run M5) placed 18,003 cells in each slice, 16,340 at the
+top and 88,352 on the die; most of the difference is its tie cells.
 
 Logic cells leave buffers and ties aside. Placed cells count every placed
 standard cell of the level, ties, clock tree and repair buffers
@@ -418,7 +422,8 @@ check (47.25% against at most 46.96%) and global routing did not
 converge (runs' record R10). Sharing the ties takes seven rows (26.46 um)
 out of the band. The SRAM rows, the pin column and the pin row keep their
 sizes, and the pin row stays on the north edge, which moves down with the
-band. The routed slice should come out near 51.6%. Since the band snaps up
+band. The routed slice should come out near 51.6%; R16's reads 51.64%
+(floorplan check). Since the band snaps up
 to whole rows, a synthesis that adds about 2,000 um2 adds a row.
 
 The lanes' horizontal wiring runs on Metal3 along the band, and it does

@@ -30,11 +30,24 @@ M5    65307de   sign-off (whole)  slice    +0.300  0        +0.078   0         0
 M5    65307de   sign-off (whole)  top      +0.669  0        +0.101   0         0          274,540 (own cells)
 R10   b131c13   routed, sign-off  slice    +0.390  0        +0.227   0         0 (router) 282,491
                 stopped
+R12   91892e1   sign-off (whole)  slice    +0.144  0        +0.015   0         0          282,130
+R13   ab5d4f6   sign-off (whole)  slice    +0.148  0        +0.015   0         0          282,137
+R13   2fbfd08   sign-off (whole)  top      +0.346  0        +0.044   0         0          255,451 (own cells)
+R16   a241c61   sign-off (whole)  slice    +0.148  0        +0.020   0         0          282,734
+R16   a241c61   sign-off (whole)  top      +0.387  0        +0.028   0         0          255,727 (own cells)
 ===== ========= ================= ======== ======= ======== ======== ========= ========== ===================
 
 R10's timing is the flow's at global route (slow corner), before the
 routed repair round; its sign-off run failed ``electrical`` and was
 stopped before DRC (record R10).
+
+R12's sign-off failed only ``electrical`` (one SRAM enable at 1.552 ns
+against 0.5952). R13 and R16 are ``SIGNOFF PASS`` at both
+levels; R13's strict antenna deck reported a gate inside an SRAM, and
+R16's own checks miss on that deck (one gate at 220.04) and on flat
+hold (-0.010 ns on a top input port). R14 (51819e3) and R15 (51819e3 with
+the Metal4 rule of a241c61) were routed slices judged by the strict deck
+on the slice's GDS only, and are not in the table (record R12 to R16).
 
 From R4 on the RTL is frozen (see below). R4 is ``SIGNOFF PASS``. R6's flow
 is cabebd1 with the timing round and final stage of 1d26925 (record R6).
@@ -103,6 +116,12 @@ M5    65307de   Release 1.0: ``make release`` from a clean clone, empty HOME, 10
                 sgm_slice: 30 passed`` and ``SIGNOFF PASS sgm_top: 31 passed`` (lock, goals and record included)
                 in ``make signoff`` and again with ``--release``; every own check, the strict antenna deck and
                 the views check pass; layouts equal to M4's (record M5)
+R13   2fbfd08   ``SIGNOFF PASS sgm_slice: 29 passed`` and ``SIGNOFF PASS sgm_top: 30 passed`` (with ``--record``);
+                own checks pass but the strict antenna deck: one gate inside ``g_memory[1]`` at 227.2 (Metal3)
+F5    a241c61   R16: ``SIGNOFF PASS sgm_slice: 29 passed`` and ``SIGNOFF PASS sgm_top: 30 passed`` (with
+                ``--record``); own checks pass but two: flat hold -0.010 ns at the fast corner (``pix_data[2]``)
+                and the strict antenna deck (one gate inside ``g_memory[1]`` at 220.04, Metal2). Not a release
+                run (record R12 to R16)
 ===== ========= ================================================================================================
 
 RTL freeze
@@ -134,3 +153,4 @@ Records
 * `A1, M3, M3X and M4: antennas inside the SRAMs, the extracted rounds' buffers, the head from a clean clone <m3_m4.rst>`_
 * `M5: the release run of Release 1.0 <m5_release.rst>`_
 * `R10: shared tie cells and the smaller slice (not signed off) <r10_ties.rst>`_
+* `R12 to R16: Release 1.1's layout, the electrical ECO stage and the open antenna gate <r16_release11.rst>`_

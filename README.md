@@ -8,93 +8,83 @@ directions, a 5 x 5 census and a 3 x 3 median. The design is one top level,
 `sgm_top`, and four placements of one hardened slice, `sgm_slice`, with 19
 two-port 1024 x 32 SRAMs in all.
 
-![Top level after routing (run M5, Release 1.0)](runs/pictures/sgm_top_routed.png)
+![Top level after routing (run R16, Release 1.1 candidate)](runs/pictures/sgm_top_routed.png)
+
+The table gives the figures of run R16, which built both levels from the
+head's inputs and passed sign-off at both. The release run from a clean
+clone has not yet been made for this build (see Status).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput within a frame | at least 998 pixels per 1,000 cycles | 1000 | M5 (bench `workload`) |
+| Throughput within a frame | at least 998 pixels per 1,000 cycles | 1000 | R16 (bench `workload`) |
 | Flush after a 512-wide frame | 2 x (3W + 3) = 3,078 cycles | 3,078 | B2 (bench `wide`) |
-| Lines and branches covered | at least 90% | lines 100% at both levels; branches 98.1% slice, 99.5% top | M5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 97% and 95%, slice 97% and 100% (own benches) | M5 |
-| Outline (die area) | slice at most 1,724,100 um2, top at most 8,665,500 um2 | 1,724,025 and 8,665,458 um2 | M5 (sign-off `goals`) |
-| Slice setup and hold, every corner and mode | met | setup +0.300 ns slow, hold +0.078 ns fast | M5 (sign-off) |
-| Slice utilization (plan's definition) | 52%, within 50 to 54% | 51.45% routed | M5 |
-| Slice DRC, LVS, antennas | clean | clean | M5 (sign-off) |
-| Slice IR drop | at most 1.5% | 0.082% | M5 (sign-off) |
-| Slice clock latency and skew | 5.1 ns, 0.6 ns | 2.24 ns, 0.25 ns | M5 (sign-off) |
-| Tap arrivals of the H-tree | within 100 ps, both corners | 3 ps slow, 1 ps fast | M5 (flow, extracted) |
-| Top setup and hold, every corner and mode | met | setup +0.669 ns slow, hold +0.101 ns fast | M5 (sign-off) |
-| Top DRC, LVS, antennas | clean | clean (slices and SRAMs as black boxes in LVS) | M5 (sign-off) |
-| Antennas across the slice edge and inside the SRAMs | ratio at most 220 (rule 200) in the strict deck | no gate reported | M5 (`antenna-strict`) |
-| Top IR drop | at most 1.5% | 0.087% | M5 (sign-off) |
-| Flat setup and hold across the levels, both modes | met | setup +0.347 ns slow (cycle B), hold +0.078 ns fast | M5 |
-| Insertion delay, block-wide skew (flat) | 5.1 ns, 0.6 ns | 3.28 ns, 0.45 ns slow; 1.40 ns, 0.18 ns fast | M5 |
-| Static IR drop per rail, slice plus top | 1.5% each, 3% summed | VDD 0.064% + 0.074% = 0.138%, VSS 0.168% | M5 |
-| Hold buffers (own script) | under 10% of cell area | slice 3.5%, top 1.5%, die 3.1% | M5 |
-| Die aspect, vertical channel | 1.3, 50 um | 1.224, 48 um | M5 (floorplan check) |
-| Slice cells (buffers and ties aside) | planned 15,000, corrected to 11,800 | 11,823 with `LANES` = 8 | M5 |
-| Placed cells of the die (ties, trees and repair buffers included) | about 70,000, corrected to 88,000 | 88,352 (top 16,340, each slice 18,003) | M5 |
+| Lines and branches covered | at least 90% | lines 100% at both levels; branches 98.1% slice, 99.5% top | R16 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 97% and 95%, slice 97% and 100% (own benches) | R16 |
+| Outline (die area), Release 1.1 goals | slice at most 1,681,700 um2, top at most 8,493,200 um2 (Release 1.0: 1,724,100 and 8,665,500) | 1,681,680 and 8,493,134 um2 | R16 (sign-off `goals`) |
+| Tie cells | at most 1% of each level's cell area | slice 0.17% (65 ties), top 0.20% (71 ties); with the inverters behind them 1.05% and 1.32% | R16 (floorplan check, final stage) |
+| Slice setup and hold, every corner and mode | met | setup +0.148 ns slow, hold +0.020 ns fast | R16 (sign-off) |
+| Slice utilization (plan's definition) | 52%, within 50 to 54% | 51.64% routed | R16 |
+| Slice DRC, LVS, antennas | clean | clean | R16 (sign-off) |
+| Slice IR drop | at most 1.5% | 0.076% | R16 (sign-off) |
+| Slice clock latency and skew | 5.1 ns, 0.6 ns | 2.35 ns, 0.27 ns | R16 (sign-off) |
+| Tap arrivals of the H-tree | within 100 ps, both corners | 4 ps slow, 2 ps fast | R16 (flow, extracted) |
+| Top setup and hold, every corner and mode | met | setup +0.387 ns slow, hold +0.028 ns fast | R16 (sign-off) |
+| Top DRC, LVS, antennas | clean | clean (slices and SRAMs as black boxes in LVS) | R16 (sign-off) |
+| Antennas across the slice edge and inside the SRAMs | ratio at most 220 (rule 200) in the strict deck | **not met**: one gate inside a slice's SRAM at 220.04 (Metal2); none at the slice edge | R16 (`antenna-strict`) |
+| Top IR drop | at most 1.5% | 0.102% | R16 (sign-off) |
+| Flat setup and hold across the levels, both modes | met | setup +0.138 ns slow (cycle B); hold +0.017 ns slow, **-0.010 ns fast: not met** (top input port `pix_data[2]`) | R16 |
+| Insertion delay, block-wide skew (flat) | 5.1 ns, 0.6 ns | 3.52 ns, 0.57 ns slow; 1.52 ns, 0.25 ns fast | R16 |
+| Static IR drop per rail, slice plus top | 1.5% each, 3% summed | VDD 0.076% + 0.102% = 0.178%, VSS 0.060% + 0.075% = 0.135% | R16 |
+| Hold buffers (own script) | under 10% of cell area | slice 3.4%, top 1.5%, die 3.1% | R16 |
+| Die aspect, vertical channel | 1.3, 50 um | 1.248, 48 um | R16 (floorplan check) |
+| Slice cells (buffers and ties aside) | planned 15,000, corrected to 11,800 | 11,823 with `LANES` = 8 | R16 |
+| Placed cells of the die (ties, trees and repair buffers included) | about 70,000, corrected to 88,000 in Release 1.0 | 74,875 (top 13,823, each slice 15,263) | R16 |
 
 Runs are described in [runs/README.rst](runs/README.rst), which names the
 commit that made each figure.
 
 ## Status
 
-**Release 1.0 is commit 65307de.** `make release` from a clean clone of it
-with an empty HOME (run M5, 103 minutes, exit 0) did the following:
+**Release 1.1 is not yet released.** The head of the repository builds
+it: both levels share their tie cells, and the slice's outline is
+re-derived from the smaller cell area at 52% (the plan's Tie cells and
+Floorplan sections). Run R16 built both levels from the head's inputs
+(commit a241c61, record runs/r16_release11.rst):
 
-- rebuilt both levels to GDS, equal line for line to M4's layouts;
-- `SIGNOFF PASS sgm_slice: 30 passed` and `SIGNOFF PASS sgm_top: 31
-  passed`, lock, outline goals and record included;
-- every own check passed: flat timing in both modes at both corners,
-  clock targets, hold buffer area, IR sum, scan shift through all six
-  chains, the four-state run, the floorplan and scan targets and the
-  strict antenna deck;
-- `make views` built every hand-off view of both levels and each loaded;
-- `signoff run --release` passed at both levels with the same counts.
+- `SIGNOFF PASS sgm_slice: 29 passed` and `SIGNOFF PASS sgm_top: 30
+  passed`, lock and goals included, run with `--record` so that
+  runs/signoff.csv now holds R16's figures (`record` is not applicable in
+  such a run);
+- every own check passed but two: clock targets, hold buffer area, IR
+  sum, scan shift through all six chains, the four-state run, the
+  floorplan and scan targets, the hand-off views, flat setup in both
+  modes and flat hold at the slow corner;
+- **open:** flat hold at the fast corner misses by 0.010 ns on a top
+  input port (`pix_data[2]` into `u_frame_control`), in both modes. The
+  top's own sign-off has +0.028 ns there; flat timing counts the port's
+  budget from the die-wide mean clock arrival, and the top's routed round
+  did not reach its 0.1 ns hold margin on these port paths;
+- **open:** the strict antenna deck reports one gate inside
+  `g_memory[1]` of the slice at 220.04 on Metal2, against 220 (the rule
+  is 200). The flow's electrical ECO stage cleared the deck's Metal3 gate
+  at the same place, but no diode that it placed joins this gate's Metal2
+  island, which the SRAM's own metal and the Metal2 that joins its BIST
+  address pins make up;
+- **not run:** `make release` from a clean clone. Release 1.1 is the
+  commit of that run, once it passes.
 
-`signoff/pending` is empty. The RTL is frozen at commit 1ffb760 (see
-runs/README.rst). The commits after 65307de add the release's records
-and change no input of the build.
+Against Release 1.0 (run M5): ties are 0.17% of the slice's cell area
+(3,424 ties and 8.19% before) and 0.20% of the top's (2,996 ties,
+7.92%), the slice die is 42,345 um2 (2.5%) smaller and the top die
+172,324 um2 (2.0%) smaller, and the 98 west pins of the top move down
+26.46 um (integration notes). The record's before-and-after table gives
+the rest. The thinnest met margins are the slice's fast hold (+0.020
+ns) and flat cycle B (+0.138 ns, slow).
 
-Open at the release, and described in the integration notes: three
-mutants of the sign-off tool's draw are not caught by the benches (we
-argue that they cannot be seen at the ports, but this is not proved), and
-the thinnest margins are flat cycle B at +0.347 ns (slow) and hold at
-+0.078 ns (fast) inside the slice. Sign-off's DRC did not check density
-and, for a release of over 10,000 cells, left the kit's extra rules out;
-the blocks carry no density fill, which is left to the chip's assembly.
-
-**Release 1.1, in progress.** The head of the repository no longer
-builds Release 1.0: it shares the tie cells and re-derives the slice's
-outline from the smaller cell area, and the table above stays Release
-1.0's until Release 1.1 is signed off. Where Release 1.0 gave every
-constant input its own tie (3,424 in a slice, 8.2% of its cell area), the
-flow now puts up to eight nearby inputs behind an inverter and up to eight
-inverters behind one tie. Run R10 (record runs/r10_ties.rst):
-
-| Figure | Release 1.0 (M5) | Head (R10) |
-|---|---|---|
-| Slice tie cells, share of cell area | 3,424, 8.19% | 65, 0.17% (with 434 inverters: 1.09%) |
-| Top tie cells at placement | 2,996 | 69, with 426 inverters |
-| Slice die | 1,600.32 x 1,077.30 um (1,724,025 um2) | 1,600.32 x 1,050.84 um (1,681,680 um2) |
-| Top die | 3,256.32 x 2,661.12 um (8,665,458 um2) | 3,256.32 x 2,608.20 um (8,493,134 um2) |
-| Slice utilization, routed | 51.45% | 51.7% |
-
-R10 is not signed off. Its routed slice failed sign-off's `electrical`
-check: the inverters now in front of the SRAMs' constant inputs are timed,
-and an `sg13g2_inv_1` drove eight of them at 0.72 ns against 0.5952 ns;
-setup repair had also left buffers over the fanout limit. A repair round
-on the routed slice made it worse, so the tie step now sizes those
-inverters when it creates them and the global-route stage repairs design
-again after setup repair. That build (R11) reached global route with no
-overflow (setup +0.479 ns, hold +0.221 ns, slow corner), but one SRAM
-address net there carries nine antenna diodes, which sign-off counts as
-loads (fanout 13 against 8). The global-route stage now repairs design
-once more after the antenna repair (R12, judged at global route only).
-Routing R12, the top on it, sign-off with a renewed record and the
-release run from a clean clone are still to run. Release 1.0 is rebuilt from its commit: `git clone` the repository,
-`git checkout 65307de`, and run `make release` with an empty `build/`.
+**Release 1.0 is commit 65307de**, signed off by its release run M5
+(record runs/m5_release.rst). To rebuild it: `git clone` this
+repository, `git checkout 65307de`, and run `make release` with an
+empty `build/` (about 103 minutes).
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -108,7 +98,9 @@ SRAMs merged, stands in for it there: it counts a diode on a layer only
 where the layers up to it join it to the gate, and a ratio up to 220
 against the rule's 200 may stand. It reported no gate on M5. On R9 it had
 found three gates inside SRAMs (225.7, 220.2, 200.6) and none at the slice
-edge; the fix is in record A1 (runs/m3_m4.rst).
+edge; the fix is in record A1 (runs/m3_m4.rst). On R16 it finds none at the
+slice edge and one inside a slice's SRAM (220.04, open; record R12 to
+R16).
 
 ## Tools
 
