@@ -81,5 +81,9 @@ for {set round 1} {$round <= 3} {incr round} {
   check_antennas -report_file $report
 }
 file copy -force $report $report_dir/5_4_antenna.antenna.rpt
+# A violation that three rounds left stops the stage (R18: pix_data[10] at 988 on Metal2 reached sign-off).
+if {[dict size [antenna_violations $report]]} {
+  utl::error FLW 83 "antenna violations remain after three rounds, see $report"
+}
 
 save_stage 5_4_antenna

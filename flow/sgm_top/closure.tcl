@@ -43,10 +43,14 @@ foreach net [$block getNets] {
 }
 # The round runs only where the final wires miss a limit or a slack. The incremental detailed route it needs reads
 # the routed pin accesses of a few nets at ports and macro pins as skewed wires (DRT-1010).
+# Hold within 0.05 ns counts as a miss too: flat timing counts the input ports' budgets from the die-wide mean clock
+# arrival and read them 38 ps worse than this level does (R16: pix_data[2] at -0.010 ns flat, +0.026 ns here, where
+# the timing round's margin of 0.1 ns had not survived its second route).
 set missed [electrical_violations "check"]
 foreach corner $corners {
   foreach side {max min} {
-    if {[sta::worst_slack_scene $corner $side] < 0.0} {
+    set floor [expr {$side eq "min" ? 0.05 : 0.0}]
+    if {[sta::worst_slack_scene $corner $side] < $floor} {
       incr missed
     }
   }
@@ -82,7 +86,12 @@ puts "closing round: $sized output port buffer(s) sized to drive 4"
 repair_design_extracted
 # The flow's and the sign-off tool's extractions differ in detail, and R3's fast-corner hold differed by 60 ps
 # between them, so this round keeps 0.1 ns.
+# Hold buffers stay off the input ports' own nets: one that this round put on pix_data[10]'s net, ahead of its port
+# buffer, left a Metal2 ratio of 988 against 200 that three antenna rounds did not clear (R18).
+set port_nets [get_nets -of_objects [all_inputs]]
+set_dont_touch $port_nets
 repair_timing -hold -hold_margin 0.1
+unset_dont_touch $port_nets
 repair_timing -setup -setup_margin 0.05
 
 # Cells that repair added or resized
