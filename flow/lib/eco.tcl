@@ -223,3 +223,59 @@ proc place_sram_pin_diodes {entries halo} {
   }
   return $diodes
 }
+
+# A listed SRAM input leaves its shared constant net for a tie and an inverter of its own, placed below the pin
+# outside the halo, as each constant input had its own tie cell in Release 1.0: the inverter's diffusion then
+# joins the pin on the lowest layers. Returns the new cells and the nets to route.
+proc give_own_constant {iterm halo index} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set old [$iterm getNet]
+  set driver ""
+  foreach other [$old getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^sg13g2_inv_} [[$driver getMaster] getName]]} {
+    utl::error FLW 81 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on an inverter behind a tie"
+  }
+  set tie_net [[$driver findITerm A] getNet]
+  set tie_master ""
+  foreach other [$tie_net getITerms] {
+    if {[$other isOutputSignal]} {
+      set tie_master [[[$other getInst] getMaster] getName]
+    }
+  }
+  if {$tie_master ni {sg13g2_tiehi sg13g2_tielo}} {
+    utl::error FLW 82 "the inverter [$driver getName] is not behind a tie"
+  }
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  lassign [$iterm getAvgXY] ok px py
+  set height [[[ord::get_db] findMaster sg13g2_inv_1] getHeight]
+  set gap [expr {round(($halo + 1.0) * $dbu)}]
+  if {$py - [$box yMin] < [$box yMax] - $py} {
+    set y [expr {[$box yMin] - $gap - $height}]
+    set y2 [expr {$y - $height}]
+  } else {
+    set y [expr {[$box yMax] + $gap}]
+    set y2 [expr {$y + $height}]
+  }
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] own_constant_tie_$index]
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] own_constant_inverter_$index]
+  set tie_out [odb::dbNet_create $block own_constant_tie_net_$index]
+  set inverter_out [odb::dbNet_create $block own_constant_net_$index]
+  [$tie findITerm [expr {$tie_master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] connect $tie_out
+  [$inverter findITerm A] connect $tie_out
+  [$inverter findITerm Y] connect $inverter_out
+  $iterm disconnect
+  $iterm connect $inverter_out
+  $inverter setLocation $px $y
+  $tie setLocation $px $y2
+  foreach cell [list $inverter $tie] {
+    $cell setPlacementStatus PLACED
+  }
+  puts [format "eco: own constant for %s/%s (was on %s)" [$inst getName] [[$iterm getMTerm] getName] [$old getName]]
+  return [list [list $tie $inverter] [list $old $tie_out $inverter_out]]
+}

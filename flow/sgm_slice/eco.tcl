@@ -1,5 +1,6 @@
-# sgm_slice electrical ECO, second session: the sizes that flow/sgm_slice/eco_size.tcl chose, and diodes at SRAM
-# inputs that the strict antenna deck would report, on the routed slice
+# sgm_slice electrical ECO, second session: the sizes that flow/sgm_slice/eco_size.tcl chose, diodes at SRAM inputs
+# that the strict antenna deck would report, and constants of their own for the SRAM inputs that it did report, on the
+# routed slice
 #
 # The resized cells find free sites while every other cell stays put, the nets on them are routed again, and the
 # result is checked on new extraction at each corner before the database takes its stage's name.
@@ -37,7 +38,7 @@ close $file
 # beside the SRAM's edge, outside the floorplan's halo of 15.12 um, unless one lies within 40 um of the pin
 # (flow/lib/eco.tcl).
 set diode_pins [sram_inputs_without_diode 0.8 40.0]
-# and the SRAM inputs that the strict deck showed to need one (flow/sgm_slice/antenna_pins.txt)
+# The SRAM inputs that the strict deck showed to need a constant of their own (flow/sgm_slice/antenna_pins.txt)
 proc listed_antenna_pins {} {
   set block [ord::get_db_block]
   set pins {}
@@ -56,28 +57,23 @@ proc listed_antenna_pins {} {
   close $file
   return $pins
 }
-# whether a diode lies within reach um of a pin, on its net
-proc diode_in_reach {iterm reach} {
-  lassign [$iterm getAvgXY] ok px py
-  foreach other [[$iterm getNet] getITerms] {
-    lassign [$other getAvgXY] ok x y
-    if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp" && abs($x - $px) + abs($y - $py) <= $reach * [[ord::get_db_block] getDbUnitsPerMicron]} {
-      return 1
-    }
-  }
-  return 0
-}
-foreach iterm [listed_antenna_pins] {
-  if {[lsearch -index 0 $diode_pins $iterm] < 0 && ![diode_in_reach $iterm 10.0]} {
-    lappend diode_pins [list $iterm [gate_only_ratio [[$iterm getNet] getName]]]
-  }
-}
 set diodes [place_sram_pin_diodes $diode_pins 15.12]
+set own_cells {}
+set own_nets {}
+set index 0
+foreach iterm [listed_antenna_pins] {
+  if {[$block findInst own_constant_inverter_$index] eq "NULL"} {
+    lassign [give_own_constant $iterm 15.12 $index] cells nets
+    lappend own_cells {*}$cells
+    lappend own_nets {*}$nets
+  }
+  incr index
+}
 puts "eco: [llength $diodes] diode(s) at SRAM inputs"
 
 set held {}
 foreach inst [$block getInsts] {
-  if {$inst ni $resized && $inst ni $diodes && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$inst ni $resized && $inst ni $diodes && $inst ni $own_cells && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -88,7 +84,10 @@ foreach inst $held {
 }
 check_placement -verbose
 set touched [dict create]
-foreach inst [concat $resized $diodes] {
+foreach net $own_nets {
+  dict set touched $net 1
+}
+foreach inst [concat $resized $diodes $own_cells] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -105,7 +104,7 @@ global_connect
 global_route -end_incremental
 puts "eco: [llength $resized] cell(s) resized, [dict size $touched] net(s) routed again"
 
-if {[llength $resized] || [llength $diodes]} {
+if {[llength $resized] || [llength $diodes] || [llength $own_cells]} {
   utl::teeStringBegin
   detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -droute_end_iter 20 -verbose 1
   set log [utl::teeStringEnd]
@@ -122,18 +121,25 @@ if {[check_antennas -report_file $report_dir/5_3_eco.antenna.rpt]} {
   utl::error FLW 75 "the ECO's route breaks an antenna rule, see $report_dir/5_3_eco.antenna.rpt"
 }
 
+# The database is written under a temporary name and takes the stage's name only once the checks below pass; a
+# failed check leaves it for the next round.
+write_db $build_dir/5_3_eco.unchecked.odb
 set left [sram_inputs_without_diode 0.8 40.0]
+set index 0
 foreach iterm [listed_antenna_pins] {
-  if {![diode_in_reach $iterm 40.0]} {
+  set inverter [$block findInst own_constant_inverter_$index]
+  if {$inverter eq "NULL" || [[$inverter findITerm Y] getNet] ne [$iterm getNet]} {
     lappend left [list $iterm 0]
   }
+  incr index
 }
 if {[llength $left]} {
-  utl::error FLW 79 "SRAM inputs over 80% of the antenna rule still without a diode in reach: [llength $left]"
+  utl::error FLW 79 "SRAM inputs without the diode or the constant of their own that they need: [lmap entry $left {
+    set iterm [lindex $entry 0]
+    expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}
+  }]"
 }
 
-# The database is written under a temporary name and takes the stage's name only once the check below passes.
-write_db $build_dir/5_3_eco.unchecked.odb
 read_extracted 5_3_eco_after $corners
 read_tree_constraints
 set left [electrical_violators 5_3_eco_after]
