@@ -88,7 +88,12 @@ repair_design_extracted
 # between them, so this round keeps 0.1 ns.
 # Hold buffers stay off the input ports' own nets: one that this round put on pix_data[10]'s net, ahead of its port
 # buffer, left a Metal2 ratio of 988 against 200 that three antenna rounds did not clear (R18).
-set port_nets [get_nets -of_objects [all_inputs]]
+set port_nets {}
+foreach term [$block getBTerms] {
+  if {[$term getIoType] eq "INPUT" && [$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
+    lappend port_nets [get_nets [[$term getNet] getName]]
+  }
+}
 set_dont_touch $port_nets
 repair_timing -hold -hold_margin 0.1
 unset_dont_touch $port_nets
