@@ -5,10 +5,11 @@ This note is for the chip team that places ``sgm_top`` in the SoC. The
 ports, registers and resets are specified in the interface document, and
 the plan gives the floorplan and clocking.
 
-It describes Release 1.1. Every figure below comes from run R16, which
-built both levels from the inputs of Release 1.1 and signed them off
-(see the runs' record), unless it names another run. Release 1.0 is
-commit 65307de; the section Release 1.1 lists what changed since.
+It describes Release 1.1 as run R16 built it, which signed off both
+levels (see the runs' record); Release 1.1 is not yet released, and two
+of its own checks are open (Known characteristics). Every figure below
+comes from R16 unless it names another run. Release 1.0 is commit
+65307de; the section Release 1.1 lists what changed since.
 
 Hand-off views
 --------------
@@ -370,8 +371,11 @@ Known characteristics
 - Open in Release 1.1's build (R16): the strict antenna deck reports one
   gate inside ``g_memory[1]`` of each slice at 220.04 on Metal2 (limit
   220, rule 200), and flat hold misses by 0.010 ns on ``pix_data[2]`` at
-  the fast corner. The runs' record R12 to R16 gives what is known of
-  each.
+  the fast corner. The repository's head carries a fix for each, tried
+  on R16's databases (runs R18 to R20) but not yet built end to end: the
+  slice's ECO stage gives the three SRAM pins behind that gate a tie and
+  an inverter of their own, and the top's closing round repairs hold
+  within 0.05 ns, off the input ports' own nets.
 - The thinnest met margins of R16: the slice's fast-corner hold
   +0.020 ns, flat cycle B +0.138 ns (slow), and +0.050 ns across the
   slice boundary on ``cost_sum`` (fast).

@@ -35,6 +35,7 @@ R13   ab5d4f6   sign-off (whole)  slice    +0.148  0        +0.015   0         0
 R13   2fbfd08   sign-off (whole)  top      +0.346  0        +0.044   0         0          255,451 (own cells)
 R16   a241c61   sign-off (whole)  slice    +0.148  0        +0.020   0         0          282,734
 R16   a241c61   sign-off (whole)  top      +0.387  0        +0.028   0         0          255,727 (own cells)
+R20   b473e06   sign-off (whole)  top      +0.387  0        +0.102   0         0          256,389 (own cells)
 ===== ========= ================= ======== ======= ======== ======== ========= ========== ===================
 
 R10's timing is the flow's at global route (slow corner), before the
@@ -48,6 +49,10 @@ R16's own checks miss on that deck (one gate at 220.04) and on flat
 hold (-0.010 ns on a top input port). R14 (51819e3) and R15 (51819e3 with
 the Metal4 rule of a241c61) were routed slices judged by the strict deck
 on the slice's GDS only, and are not in the table (record R12 to R16).
+R18 and R20 are R16's top from its closing round on; R18's sign-off
+failed ``antenna`` on a port net and was stopped; R20 is ``SIGNOFF PASS``
+on R16's slice, with flat timing met. R19 is a trial of the slice's ECO
+stage whose GDS passes the strict deck; it was not signed off.
 
 From R4 on the RTL is frozen (see below). R4 is ``SIGNOFF PASS``. R6's flow
 is cabebd1 with the timing round and final stage of 1d26925 (record R6).

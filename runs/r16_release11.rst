@@ -421,3 +421,81 @@ The sign-off tool's notes name what it left out, as for M5: DRC did not
 check density and left the kit's extra rules out; LVS treats the SRAMs,
 and at the top the slices, as black boxes; power uses activity from a
 run without cell delays. ``make release`` was not run on this build.
+
+After R16: the fixes for the two misses
+---------------------------------------
+
+R18: the top's closing round on hold
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's timing round repairs hold with 0.1 ns to spare and then
+routes every net again; on R16 that left the fast corner at +0.026 ns in
+the flow's final timing, and the closing round, which ran only on a
+negative slack, did nothing. It now also runs when hold is within
+0.05 ns at any corner (commit 4addedc). R18 is R16's top with that
+change, from its closing round on: 47 output port buffers went to drive
+4, 14 hold buffers were added on 15 endpoints, 100 nets were routed
+again, and the flow's fast-corner hold rose from +0.026 to +0.102 ns.
+Flat timing on R18 (``make flat-timing``, slow and fast, both modes)
+passed every group: the worst hold is +0.020 ns at the fast corner,
+inside a slice, and ``pix_data`` is no longer the worst path.
+
+Sign-off on R18's top failed ``antenna``::
+
+    fail nets: 1 nets break an antenna rule: pix_data[10] on Metal2 at hold6010/A (ratio 987.59, at most 200.00)
+
+The round had put a hold buffer on the input port's own net, ahead of
+its port buffer, at the end of a long Metal2 run from the pin; the
+antenna stage placed a diode beside it in each of its three rounds, the
+router joined none of them below Metal3, and the stage saved the
+database anyway. So the closing round now keeps hold buffers off the
+input ports' own nets, and the antenna stage fails on a violation that
+its rounds leave (commit 4addedc). The sign-off run was stopped there.
+
+R19: constants of their own for three SRAM pins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A trial on a copy of R16's routed slice (before its ECO stage) gave the
+three BIST address pins of the open gate's island a tie and an inverter
+each, below the pin, in place of their share of ``tie_share_zero_403``
+(commit f1c450f, list in ``flow/sgm_slice/antenna_pins.txt``). The ECO
+stage ran two rounds (the second put a diode on ``B_BIST_ADDR[2]``'s new
+net, which climbs to Metal4), with no marker and no electrical miss; the
+slice then has 68 ties. The strict deck on R19's slice GDS (341 s)::
+
+    PASS antenna_strict/sgm_slice@1097.45,508.97 200.2 220 (Ant.b_Metal3)
+    PASS antenna_strict/sgm_slice@1097.45,507.11 200.2 220 (Ant.b_Metal3)
+    PASS antenna_strict: every reported ratio at or below 220
+
+R19 was not signed off and no top was built on it.
+
+R20: the closing round with the port nets marked
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+R16's top again from its closing round, with the input ports' nets
+marked ``dont_touch`` for hold repair (commit b473e06; the comment that
+describes R20's result came after it). The round did the same work as in
+R18 (14 hold buffers, 100 nets routed again), and the mark did not keep
+``hold6010`` off ``pix_data[10]``'s net. This time the antenna stage's
+second round cleared that net (9 gate pins in round 1, 1 in round 2,
+none after). On R16's slice:
+
+- ``signoff run signoff/sgm_top.toml --record``: ``SIGNOFF PASS sgm_top:
+  30 passed``; setup +0.387 ns (slow), hold +0.102 ns (fast), 13,844
+  placed cells, 256,389 um2, 317.2 mW, IR 0.102%. runs/signoff.csv was
+  set back to R16's figures afterwards, since the README's table is R16's;
+- flat timing passes in both modes at both corners: setup +0.138 ns
+  (cycle B, slow), hold +0.020 ns at the fast corner inside a slice
+  (``column_s1[5]`` to an SRAM of ``u_slice0``), +0.050 ns across the
+  slice boundary on ``cost_sum``;
+- scan shift, floorplan check and hold buffers (slice 3.39%, top 1.61%,
+  die 3.06%) pass; the strict deck was not run on R20, whose slice is
+  R16's.
+
+What remains
+------------
+
+The head (R19's slice ECO, R20's closing round) has not been built end
+to end. The next build must run both levels from the head to GDS, sign
+off with ``--record``, run every own check including the strict deck on
+the top, and then ``make release`` from a clean clone.

@@ -86,8 +86,10 @@ puts "closing round: $sized output port buffer(s) sized to drive 4"
 repair_design_extracted
 # The flow's and the sign-off tool's extractions differ in detail, and R3's fast-corner hold differed by 60 ps
 # between them, so this round keeps 0.1 ns.
-# Hold buffers stay off the input ports' own nets: one that this round put on pix_data[10]'s net, ahead of its port
-# buffer, left a Metal2 ratio of 988 against 200 that three antenna rounds did not clear (R18).
+# The input ports' own nets are marked dont_touch for hold repair: a hold buffer that this round put on
+# pix_data[10]'s net, ahead of its port buffer, left a Metal2 ratio of 988 against 200 that three antenna rounds did
+# not clear (R18). On R20 the mark did not keep that buffer (hold6010) off the port's net; the antenna stage's second
+# round cleared the net there. The antenna stage now fails on any violation that its rounds leave.
 set port_nets {}
 foreach term [$block getBTerms] {
   if {[$term getIoType] eq "INPUT" && [$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {

@@ -45,33 +45,46 @@ commit that made each figure.
 
 ## Status
 
-**Release 1.1 is not yet released.** The head of the repository builds
-it: both levels share their tie cells, and the slice's outline is
-re-derived from the smaller cell area at 52% (the plan's Tie cells and
-Floorplan sections). Run R16 built both levels from the head's inputs
-(commit a241c61, record runs/r16_release11.rst):
+**Release 1.1 is not yet released.** Both levels share their tie cells,
+and the slice's outline is re-derived from the smaller cell area at 52%
+(the plan's Tie cells and Floorplan sections). Run R16 built both levels
+from commit a241c61 (record runs/r16_release11.rst), and the table above
+is R16's:
 
 - `SIGNOFF PASS sgm_slice: 29 passed` and `SIGNOFF PASS sgm_top: 30
   passed`, lock and goals included, run with `--record` so that
-  runs/signoff.csv now holds R16's figures (`record` is not applicable in
+  runs/signoff.csv holds R16's figures (`record` is not applicable in
   such a run);
 - every own check passed but two: clock targets, hold buffer area, IR
   sum, scan shift through all six chains, the four-state run, the
   floorplan and scan targets, the hand-off views, flat setup in both
   modes and flat hold at the slow corner;
-- **open:** flat hold at the fast corner misses by 0.010 ns on a top
-  input port (`pix_data[2]` into `u_frame_control`), in both modes. The
-  top's own sign-off has +0.028 ns there; flat timing counts the port's
-  budget from the die-wide mean clock arrival, and the top's routed round
-  did not reach its 0.1 ns hold margin on these port paths;
-- **open:** the strict antenna deck reports one gate inside
-  `g_memory[1]` of the slice at 220.04 on Metal2, against 220 (the rule
-  is 200). The flow's electrical ECO stage cleared the deck's Metal3 gate
-  at the same place, but no diode that it placed joins this gate's Metal2
-  island, which the SRAM's own metal and the Metal2 that joins its BIST
-  address pins make up;
-- **not run:** `make release` from a clean clone. Release 1.1 is the
-  commit of that run, once it passes.
+- **missed on R16:** flat hold at the fast corner, by 0.010 ns on a top
+  input port (`pix_data[2]` into `u_frame_control`), in both modes;
+- **missed on R16:** the strict antenna deck, with one gate inside
+  `g_memory[1]` of the slice at 220.04 on Metal2 against 220 (the rule is
+  200).
+
+The head carries a fix for each miss, tried on R16's databases but not
+yet built end to end:
+
+- the top's closing round now also runs when hold is within 0.05 ns, and
+  keeps its hold buffers off the input ports' own nets. Without that
+  guard (R18), flat hold passed (+0.020 ns at the fast corner, inside a
+  slice) but a hold buffer on `pix_data[10]`'s port net broke sign-off's
+  antenna check. With it (R20, on R16's slice): `SIGNOFF PASS sgm_top: 30 passed`,
+  sign-off's antenna check clean, and flat timing passes in both modes at
+  both corners (worst hold +0.020 ns, inside a slice). The mark did not
+  keep that buffer off the port's net; the antenna stage's second round
+  cleared it there, and the stage now fails on any violation that its
+  rounds leave;
+- the slice's ECO stage gives the three SRAM pins behind the open gate a
+  tie and an inverter of their own (R19): the strict deck on that slice's
+  GDS reports no gate above 220.
+
+**Still to run:** both levels from the head to GDS, sign-off with
+`--record`, every own check, and then `make release` from a clean clone
+with an empty HOME. Release 1.1 will be the commit of that release run.
 
 Against Release 1.0 (run M5): ties are 0.17% of the slice's cell area
 (3,424 ties and 8.19% before) and 0.20% of the top's (2,996 ties,
