@@ -10,9 +10,10 @@ two-port 1024 x 32 SRAMs in all.
 
 ![Top level after routing (run R16, Release 1.1 candidate)](runs/pictures/sgm_top_routed.png)
 
-The table gives the figures of run R16, which built both levels from the
-head's inputs and passed sign-off at both. The release run from a clean
-clone has not yet been made for this build (see Status).
+The table gives the figures of run R16, which built both levels from
+commit a241c61 and passed sign-off at both; two own checks missed, and
+the head carries a fix for each that has not yet been built end to end.
+Release 1.1 is not yet released (see Status).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
