@@ -1,9 +1,9 @@
 M5: the release run of Release 1.0
 ==================================
 
-Release 1.0 is commit 65307de. We cloned it into an empty checkout with an
-empty ``build/`` and an empty HOME, at the pinned thread counts, and ran
-``make release``. It took 103 minutes and exited with 0. The target runs
+Release 1.0 is commit 65307de. It was cloned into an empty checkout with
+an empty ``build/`` and an empty HOME, and ``make release`` ran there at
+the pinned thread counts. It took 103 minutes and exited with 0. The target runs
 three steps and each of them passed:
 
 1. ``make signoff``: both levels from RTL to GDS, the sign-off tool at each
@@ -50,7 +50,7 @@ top, all / control     29 of 30 / 18 of 20   29 of 30 / 19 of 20
 ====================== ===================== =====================
 
 Three survivors remain: 10 at the slice, 28 and 96 at the top. The
-integration notes explain why we believe that they cannot be seen at the
+integration notes argue that they cannot be seen at the
 ports. That argument is not proved.
 
 Figures

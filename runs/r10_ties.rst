@@ -2,7 +2,7 @@ R10: shared tie cells and the smaller slice
 ===========================================
 
 R10 is the first build of both levels with shared tie cells and the slice
-outline re-derived from the new cell area. We judged each idea on the
+outline re-derived from the new cell area. Each idea was judged on the
 placed slice or at global route, and routed only the variant that global
 routing passed. The figures below name the stage that gave them.
 
@@ -51,7 +51,7 @@ With the old allowance of 15% the band came out at 62 rows (234.36 um).
 The placed slice read 47.25% against the floorplan check's 43.48 to
 46.96%, and CI failed on it. Global routing on the slice after the tree
 did not converge: after more than 300 extra iterations, with the tree's
-non-default rules dropped on six clock nets, we stopped it. The overflow
+non-default rules dropped on six clock nets, it was stopped. The overflow
 lay along the band's east end and across its middle, all horizontal, in
 the lanes' own nets, with few constant nets among them.
 
@@ -77,7 +77,7 @@ one row more, reserve 0.05    65     0.05     --                      0, 6 extra
 ============================= ====== ======== ======================= ====================================
 
 At 67 rows the routed slice would read below 50%, so rows alone could not
-route the band inside the utilization target. We kept 64 rows, the 52%
+route the band inside the utilization target. The slice kept 64 rows, the 52%
 derivation, and a Metal3 reserve of 0.05. At global route that variant
 read setup +0.390 ns and hold +0.227 ns at the slow corner, and 51.6%
 utilization (Metal3 at 50.5% of its tracks, against M5's 49.4% with the
@@ -93,7 +93,7 @@ the band's east end, between the root net of a gated clock
 (``clknet_0_g_pair_gate[1].u_left_gate.gated_clk``, on the tree's wide
 rule) and pin A1 of the ``a22oi`` cell beneath it. Rerouting only the two
 named nets, still on the wide rule, left four markers that did not clear
-either, and we stopped that run too.
+either, and that run was stopped too.
 
 The slice now routes in two stages. The first route stops after 20
 iterations and is saved (``5_2_route``). The repair stage takes the nets
@@ -204,7 +204,7 @@ and signed off before either figure counts.
 Other cells
 -----------
 
-We looked at what else in the placed slice serves no function, on R10's
+What else in the placed slice serves no function was read on R10's
 routed slice (before the repair stage). Of 2,577 buffers, 193 drive
 exactly one other buffer: 75 are hold buffers in front of an input port's
 buffer (hold delay, so they serve), most of the rest belong to the clock

@@ -214,8 +214,8 @@ jog (1001.28, 648.06 to 660.24 um)::
 The router's checker gives this net a cumulative ratio of 14.0 without
 any diode's credit (read on R15's routed slice), while the strict deck,
 without the inverter's diffusion on Metal3, reported 227.2 at one gate
-behind those pins. We did not find out which part of the SRAM's own
-metal makes the difference. In Release 1.0 each of these pins had a tie cell of its own beside
+behind those pins. Which part of the SRAM's own metal makes the
+difference was not found out. In Release 1.0 each of these pins had a tie cell of its own beside
 it. The top was stopped at placement.
 
 R15: nets that climb to Metal4
@@ -246,7 +246,7 @@ The router's checker reads 17.7 on this net's Metal2 and 23.4 in all.
 The SRAM's LEF gives ``B_ADDR[3]`` 13.08 um2 of its own Metal2 but its
 gate area only on Metal3, so the run-time LEF copy (record A1) scales no
 Metal2 entry for it, and neither the checker nor the flow's antenna
-repair counts that metal on Metal2. We did not derive the deck's 219
+repair counts that metal on Metal2. The deck's 219 was not derived
 from the LEF's figures.
 
 A rule that gave every SRAM input a diode (1,256 of them) was started
@@ -298,8 +298,8 @@ pin's gate area (0.20085 um2 in the LEF). Three BIST address pins of
 ``tie_share_zero_403`` (``B_BIST_ADDR[3]``, ``[2]`` and ``[7]``) are
 joined to one another on Metal2 beside the SRAM's edge, and each brings
 13.1 to 16.1 um2 of its own Metal2 (LEF): about 43 um2 of Metal2 over
-0.2 um2 is 216. We read the cause as that join, which no diode reaches
-below Metal3, but we did not prove it. In Release 1.0 each of these pins
+0.2 um2 is 216. The cause is read as that join, which no diode reaches
+below Metal3; that was not proved. In Release 1.0 each of these pins
 had a tie cell of its own, whose diffusion joined it on Metal1. **This
 gate is open.** R16's listing of ``B_ADDR[3]`` did not serve, and neither
 did R17's diode beside ``B_BIST_ADDR[3]``, which the router joined on
@@ -365,7 +365,7 @@ flat run gave the same kind of path (``pix_data[12]``) +0.001 ns. The
 port's budget counts from the mean clock arrival at the registers, and
 flat timing takes that mean over every register of the die, where the
 top's sign-off takes it over the top's registers with the slices as
-models; we have not measured how far the two references lie apart. The
+models; how far the two references lie apart was not measured. The
 top's routed round repairs hold with 0.1 ns to spare on its own
 reference, yet left these port paths at +0.026 ns in the flow's final
 timing (fast corner). **This miss is open.**

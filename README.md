@@ -119,8 +119,11 @@ R16).
 ## Tools
 
 The project needs the IHP SG13G2 kit, Yosys 0.69 with `read_slang`,
-OpenROAD, Verilator 5.046, KLayout 0.30 (GDS and the strict antenna deck),
-Python 3.11, GNU make, and the `signoff` command, which is the project's
+OpenROAD with the IHP SG13G2 platform of OpenROAD-flow-scripts (its
+folder given as `FLOW_HOME`, which `.ci/run` sets to `/opt/orfs/flow`;
+`make` stops in synthesis without it), Verilator 5.046, KLayout 0.30 (GDS
+and the strict antenna deck), Python 3.11, GNU make, and the `signoff`
+command, which is the project's
 sign-off: only its `SIGNOFF PASS` counts as signed off. Where the command
 cannot see (antennas across the slice edge, behind the slice's abstract),
 the strict antenna deck above stands in.
