@@ -5,11 +5,11 @@ This note is for the chip team that places ``sgm_top`` in the SoC. The
 ports, registers and resets are specified in the interface document, and
 the plan gives the floorplan and clocking.
 
-It describes Release 1.1 as run R16 built it, which signed off both
-levels (see the runs' record); Release 1.1 is not yet released, and two
-of its own checks are open (Known characteristics). Every figure below
-comes from R16 unless it names another run. Release 1.0 is commit
-65307de; the section Release 1.1 lists what changed since.
+It describes Release 1.1, commit da27b18, as its release run M6 built
+it from a clean clone: both levels signed off, with every own check met
+(see the runs' record). Every figure below comes from M6 unless it names
+another run. Release 1.0 is commit 65307de; the section Release 1.1
+lists what changed since.
 
 Hand-off views
 --------------
@@ -48,8 +48,8 @@ corner's extracted parasitics and from the SDC without driving cells. The
 top's model is written on the slices' Liberty views at the same corner
 (not flat), with the propagated clock trees, so its setup and hold arcs
 and its clock-to-output delays carry the trees' latency as built (for
-example ``disp_valid`` at 4.37 ns from ``clk`` at the slow corner with no
-load, R16's layout; 3.97 ns in Release 1.0). Each LEF abstract blocks every layer that its level
+example ``disp_valid`` at 4.36 ns from ``clk`` at the slow corner with no
+load, M6's layout; 3.97 ns in Release 1.0). Each LEF abstract blocks every layer that its level
 uses, so a level above routes around it and joins only its pins; the
 top's supply pins are on TopMetal2, the slice's on TopMetal1.
 
@@ -75,7 +75,7 @@ clock-to-output delays and hides hold misses at the top.
 Pins and port budgets
 ---------------------
 
-The pins of ``sgm_top`` (R16's LEF abstract, 3,256.32 x 2,608.20 um) lie on
+The pins of ``sgm_top`` (M6's LEF abstract, 3,256.32 x 2,608.20 um) lie on
 two edges. South, in the vertical channel: ``pix_data``, ``pix_valid``,
 ``pix_ready``, ``disp_data``, ``disp_valid``, ``disp_ready``, ``clk`` and
 ``rst_n`` (38 pins, on Metal2 and Metal4). West, beside the band: the
@@ -84,9 +84,8 @@ AHB-Lite slave (``ahb_*``), ``hclk``, ``hresetn``, ``scan_en``,
 Metal5). The supply pins are on TopMetal2.
 
 Each budget is the delay outside the top, counted from the mean clock
-arrival at the registers, as timed by sign-off (R16: met at every corner
-in both modes; flat timing misses hold by 0.010 ns on ``pix_data[2]`` at
-the fast corner, see Flat timing):
+arrival at the registers, as timed by sign-off (M6: met at every corner
+in both modes, and in flat timing, see Flat timing):
 
 ================================================ ========== ====================
 Ports                                            Clock      Outside, max (min 0)
@@ -147,22 +146,22 @@ latency matches a slice's internal insertion delay, so that the whole die
 shares one latency. ``hclk`` enters on the west edge and has a tree of its
 own.
 
-The tap arrivals at R16's final layout (flow, extracted; the slices'
+The tap arrivals at M6's final layout (flow, extracted; the slices'
 internal trees follow each tap):
 
 =========== ======== =========== =========== ========= ========= =========
 Tap         Orient   x um        y um        Path um   Slow ns   Fast ns
 =========== ======== =========== =========== ========= ========= =========
-u_slice0    R0       1,523.04    1,054.12    1,683.5   0.967     0.408
-u_slice1    MY       1,733.28    1,054.12    1,683.5   0.971     0.409
-u_slice2    R180     1,733.28    1,554.08    1,679.8   0.971     0.410
-u_slice3    MX       1,523.04    1,554.08    1,679.8   0.967     0.408
-spread                                                 0.004     0.002
+u_slice0    R0       1,523.04    1,054.12    1,683.5   0.970     0.409
+u_slice1    MY       1,733.28    1,054.12    1,683.5   0.968     0.409
+u_slice2    R180     1,733.28    1,554.08    1,679.8   0.968     0.408
+u_slice3    MX       1,523.04    1,554.08    1,679.8   0.970     0.409
+spread                                                 0.002     0.001
 =========== ======== =========== =========== ========= ========= =========
 
-Flat, over every flip-flop and SRAM clock pin of the die (R16,
-``make clock-targets``): insertion delay up to 3.52 ns and block-wide skew
-0.57 ns at the slow corner, 1.52 ns and 0.25 ns at the fast corner (limits
+Flat, over every flip-flop and SRAM clock pin of the die (M6,
+``make clock-targets``): insertion delay up to 3.49 ns and block-wide skew
+0.55 ns at the slow corner, 1.50 ns and 0.23 ns at the fast corner (limits
 5.1 ns and 0.6 ns).
 
 The SoC should drive ``clk`` and ``hclk`` with a driver no weaker than
@@ -197,54 +196,53 @@ all four placements, each placement with the slice's own parasitics and
 the top's parasitics for the wires between them, and times each mode's
 SDC at the slow and the fast corner in a session of its own. A group is
 every path through its slice pins; the census chain and the neighbour
-buses are named at the receiving slice. Worst slack in ns on R16's layout:
+buses are named at the receiving slice. Worst slack in ns on M6's layout:
 
 ============ ========== ========= ========== =========
 Group (func) Setup slow Hold slow Setup fast Hold fast
 ============ ========== ========= ========== =========
-census_chain +7.057     +1.168    +8.665     +0.436
-census_in    +6.847     +1.425    +8.651     +0.477
-cen          +1.316     +1.516    +6.676     +0.497
-nbr_left     +4.360     +1.102    +7.542     +0.420
-nbr_offset   +6.059     +1.330    +8.073     +0.554
-cycle_A      +3.527     +0.977    +7.346     +0.351
-cycle_B      +0.138     +1.952    +6.173     +0.665
-exchange_out +3.873     +0.776    +7.487     +0.287
-exchange_in  +4.534     +1.098    +7.896     +0.369
-cost_sum     +7.057     +0.252    +8.734     +0.050
-cfg          +5.499     +2.255    +8.180     +0.831
-reset        +2.429     +3.279    +7.097     +1.133
-scan_in      +0.218     +1.587    +2.330     +0.631
-scan_out     +1.200     +1.863    +2.730     +0.686
-all          +0.138     +0.017    +2.330     -0.010
+census_chain +7.075     +1.159    +8.671     +0.434
+census_in    +6.866     +1.387    +8.649     +0.464
+cen          +1.330     +1.511    +6.679     +0.497
+nbr_left     +4.399     +1.079    +7.553     +0.412
+nbr_offset   +6.039     +1.309    +8.067     +0.538
+cycle_A      +3.583     +1.019    +7.380     +0.382
+cycle_B      +0.163     +1.901    +6.168     +0.655
+exchange_out +4.118     +0.777    +7.568     +0.283
+exchange_in  +4.458     +1.112    +7.859     +0.376
+cost_sum     +7.081     +0.164    +8.743     +0.040
+cfg          +5.424     +2.270    +8.162     +0.837
+reset        +2.320     +3.285    +7.054     +1.138
+scan_in      +0.242     +1.582    +2.347     +0.626
+scan_out     +1.330     +1.600    +2.766     +0.611
+all          +0.163     +0.164    +2.347     +0.015
 ============ ========== ========= ========== =========
 
 ============= ========== ========= ========== =========
 Group (shift) Setup slow Hold slow Setup fast Hold fast
 ============= ========== ========= ========== =========
-census_chain  +37.057    +1.168    +38.665    +0.436
-census_in     +36.847    +1.425    +38.651    +0.477
-cen           +31.316    +1.516    +36.676    +0.497
-nbr_left      +34.360    +1.102    +37.542    +0.420
-nbr_offset    +36.059    +1.330    +38.073    +0.554
-cycle_A       +33.527    +0.977    +37.346    +0.351
-cycle_B       +30.138    +1.952    +36.173    +0.665
-exchange_out  +33.873    +0.776    +37.487    +0.287
-exchange_in   +34.534    +1.098    +37.896    +0.369
-cost_sum      +37.057    +0.252    +38.734    +0.050
-cfg           +35.500    +2.255    +38.180    +0.831
-reset         +21.962    +3.598    +26.869    +1.295
-scan_in       +26.218    +1.587    +28.330    +0.631
-scan_out      +27.201    +1.863    +28.730    +0.686
-all           +21.962    +0.017    +26.869    -0.010
+census_chain  +37.075    +1.159    +38.671    +0.434
+census_in     +36.866    +1.387    +38.649    +0.464
+cen           +31.330    +1.511    +36.679    +0.497
+nbr_left      +34.399    +1.080    +37.553    +0.412
+nbr_offset    +36.039    +1.309    +38.067    +0.538
+cycle_A       +33.583    +1.019    +37.380    +0.382
+cycle_B       +30.164    +1.901    +36.168    +0.655
+exchange_out  +34.118    +0.777    +37.568    +0.283
+exchange_in   +34.458    +1.112    +37.858    +0.376
+cost_sum      +37.081    +0.165    +38.743    +0.040
+cfg           +35.425    +2.270    +38.162    +0.837
+reset         +21.687    +3.754    +26.762    +1.357
+scan_in       +26.242    +1.582    +28.347    +0.626
+scan_out      +27.331    +1.600    +28.766    +0.611
+all           +21.687    +0.165    +26.762    +0.015
 ============= ========== ========= ========== =========
 
 The die's worst setup path is cycle B at the slow corner. Its worst hold
-path, at the fast corner, is a top input port, ``pix_data[2]`` into
-``u_frame_control.slot_pixel[2]_reg``, at -0.010 ns in both modes: a miss
-that is open in Release 1.1's build (the top's own sign-off reads
-+0.028 ns there). The worst across a slice boundary is on ``cost_sum``
-(+0.050 ns).
+path, at the fast corner, lies inside a slice (``column_s1[5]_reg`` into
+``g_memory[1]``'s SRAM, +0.015 ns in both modes, as the slice's own
+sign-off reads it). The worst across a slice boundary is on ``cost_sum``
+(+0.040 ns).
 
 Power
 -----
@@ -253,11 +251,11 @@ The top's grid is on TopMetal2 and is fed at the east and west ends of its
 straps. Each slice takes its supply on TopMetal1 pins from the top's
 grid, and its SRAMs through Metal5 straps across their Metal4 supply pins.
 The static IR-drop limit of 3% per rail is split as 1.5% in the slice and
-1.5% at the top; on R16, 0.076% + 0.102% on VDD and 0.060% + 0.075% on VSS
+1.5% at the top; on M6, 0.076% + 0.093% on VDD and 0.060% + 0.070% on VSS
 (sign-off's static analysis of each level with ideal supplies at its
 supply pins). The die draws 317.2 mW
 on the top bench's workload at the typical corner (sign-off's figure on
-R16, of which 296.4 mW in the slices and SRAMs as macros); a slice alone
+M6, of which 296.4 mW in the slices and SRAMs as macros); a slice alone
 draws 66.6 mW on the slice bench's workload.
 
 Antennas
@@ -294,13 +292,14 @@ area. Both levels share their tie cells (see Known characteristics), and
 the slice's band is re-derived from the smaller cell area at 52%
 utilization, keeping the SRAM rows, the pin column and the pin row. The
 slice's routed database also passes an electrical ECO stage, which
-upsizes drivers of pins over a slew limit and puts diodes at SRAM inputs
-that the strict antenna deck would report. Nothing else changed: the
+upsizes drivers of pins over a slew limit, puts diodes at SRAM inputs
+that the strict antenna deck would report, and gives three SRAM BIST
+address pins a tie and an inverter of their own. Nothing else changed: the
 RTL, the benches, the constraints, the budgets and the pins' layers are
 Release 1.0's.
 
 ================== ========================= =========================
-Outline            Release 1.0 (M5)          Release 1.1 (R16)
+Outline            Release 1.0 (M5)          Release 1.1 (M6)
 ================== ========================= =========================
 slice die          1,600.32 x 1,077.30 um    1,600.32 x 1,050.84 um
 slice die area     1,724,025 um2             1,681,680 um2
@@ -312,7 +311,7 @@ top aspect         1.224                     1.248
 
 The top's south pins keep their places. Its west pins lie centred on the
 band, so they move down with it by 26.46 um. The table lists each pin
-that moves, from M5's and R16's routed tops (the flow places the pins at
+that moves, from M5's and M6's routed tops (the flow places the pins at
 the floorplan and never moves them):
 
 .. include:: top_pin_moves.rst
@@ -322,7 +321,7 @@ Known characteristics
 
 - The slice's input pins carry the wire to their port buffers, which sit
   in the pin column but not under the pin row: up to 0.39 pF
-  (``nbr_hi_in_offset[3]`` in R16's slow view). The top's flow buffers
+  (``nbr_hi_in_offset[3]`` in M6's slow view). The top's flow buffers
   each slice input. Pulling the buffers under the pins overflowed the
   slice's global route (Metal3 is the band's only horizontal signal
   layer), so that was not kept.
@@ -331,8 +330,9 @@ Known characteristics
   each SRAM pin that the RTL holds, a tie cell. After global placement
   the flow puts each cluster of up to eight nearby constant inputs behind
   an inverter, and up to eight inverters behind one tie (plan, Tie
-  cells). On R16 a slice has 65 ties and 434 inverters, 0.17% and 1.05%
-  of its cell area with the ties, where Release 1.0 had 3,424 ties
+  cells). On M6 a slice has 68 ties and 437 inverters, 0.17% and 1.07%
+  of its cell area with the ties (three of the ties serve one SRAM pin
+  each, see below), where Release 1.0 had 3,424 ties
   (8.2%); the top has 71 ties and 424 inverters, 0.20% and 1.32%. A tie cell has no timing arc, so the
   sign-off tool checks neither capacitance nor fanout on a tie's net; the
   flow checks every constant net for loads, capacitance and wire
@@ -357,25 +357,27 @@ Known characteristics
   top bench run still passes.
 - Neither level carries metal or Activ density fill, only filler cells.
   Sign-off's DRC did not check density, and for a release of over 10,000
-  cells it leaves the kit's extra rules out (R16 and M5, both levels). Fill and
+  cells it leaves the kit's extra rules out (M6 and M5, both levels). Fill and
   the density check are left to the chip's assembly.
 - Estimates: the kit's extraction rules are nominal; sign-off and the
   flow take the slow and fast corners' wire capacitance as 1.12 and 0.88
   times it. The SRAM's views are the kit's own at each corner.
 - The slice's routed database passes an electrical ECO stage
   (``flow/sgm_slice/eco.tcl``): it upsizes the drivers of pins over a
-  slew limit on extracted wires (on R16 one buffer to ``_buf_4`` on an
-  SRAM enable and one to ``_buf_8`` on an SRAM address net) and puts an
-  ``sg13g2_antennanp`` beside each SRAM input whose net the strict
-  antenna deck could report (108 diodes on R16).
-- Open in Release 1.1's build (R16): the strict antenna deck reports one
-  gate inside ``g_memory[1]`` of each slice at 220.04 on Metal2 (limit
-  220, rule 200), and flat hold misses by 0.010 ns on ``pix_data[2]`` at
-  the fast corner. The repository's head carries a fix for each, tried
-  on R16's databases (runs R18 to R20) but not yet built end to end: the
-  slice's ECO stage gives the three SRAM pins behind that gate a tie and
-  an inverter of their own, and the top's closing round repairs hold
-  within 0.05 ns, off the input ports' own nets.
-- The thinnest met margins of R16: the slice's fast-corner hold
-  +0.020 ns, flat cycle B +0.138 ns (slow), and +0.050 ns across the
-  slice boundary on ``cost_sum`` (fast).
+  slew limit on extracted wires (on M6 one buffer to ``_buf_4`` on an
+  SRAM enable), puts an ``sg13g2_antennanp`` beside each SRAM input whose
+  net the strict antenna deck could report (107 diodes on M6), and gives
+  ``B_BIST_ADDR[3]``, ``[2]`` and ``[7]`` of ``g_memory[1]`` a tie and an
+  inverter of their own, since their join on Metal2 under one shared
+  constant took the strict deck to 220.04 on R16. It runs in rounds until
+  its checks pass (two on M6: the first left one of those pins without
+  the diode that its rerouted net needed).
+- The top's closing round repairs hold on extracted wires when hold is
+  within 0.05 ns at any corner. Its repair can put a hold buffer on an
+  input port's own net, ahead of the port buffer; the antenna stage that
+  follows puts diodes where the check then reports a gate, and fails if
+  any is left after three rounds (on M6 two rounds cleared it).
+- The thinnest met margins of M6: the slice's fast-corner hold
+  +0.015 ns, the slice's slow setup +0.146 ns, flat cycle B +0.163 ns
+  (slow), and +0.040 ns across the slice boundary on ``cost_sum``
+  (fast).

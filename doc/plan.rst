@@ -356,16 +356,16 @@ a reset holds its pin high with a tie cell. Synthesis gives each such pin,
 and each SRAM pin that the RTL holds, a tie cell of its own; placement then
 shares them (Floorplan, Tie cells).
 
-As built (run R16, the build of Release 1.1, sign-off's counts), the
+As built (run M6, the release run of Release 1.1, sign-off's counts), the
 planned size is corrected to what ``LANES`` = 8 gives; nothing is padded
 and no function is cut:
 
 =============================== =============== =============== ==============
 Level                           Logic cells     Placed cells    Registers
 =============================== =============== =============== ==============
-slice (each of four)            11,823          15,263          2,419
-top's own cells                 9,689           13,823          2,330
-die (top and four slices)       56,981          74,875          12,006
+slice (each of four)            11,823          15,268          2,419
+top's own cells                 9,689           13,832          2,330
+die (top and four slices)       56,981          74,904          12,006
 =============================== =============== =============== ==============
 
 Release 1.0 (run M5) placed 18,003 cells in each slice, 16,340 at the
@@ -422,7 +422,7 @@ check (47.25% against at most 46.96%) and global routing did not
 converge (runs' record R10). Sharing the ties takes seven rows (26.46 um)
 out of the band. The SRAM rows, the pin column and the pin row keep their
 sizes, and the pin row stays on the north edge, which moves down with the
-band. The routed slice should come out near 51.6%; R16's reads 51.64%
+band. The routed slice should come out near 51.6%; M6's reads 51.65%
 (floorplan check). Since the band snaps up
 to whole rows, a synthesis that adds about 2,000 um2 adds a row.
 
@@ -531,8 +531,11 @@ top        2,996   376         48     348 um2     2,395 um2   255,191 um2  0.14%
 Ties and inverters together take 0.97% (slice) and 0.94% (top) at the
 floor, against 1.10% and 1.07% for ties that drive the inputs themselves.
 The target is the tie cells' area at most 1% of each level's cell area,
-with the ties and their inverters reported beside it. The figures reached
-are in the records of the runs.
+with the ties and their inverters reported beside it. Release 1.1's
+release run M6 reached 68 ties in the slice (0.17%; 1.07% with 437
+inverters), three of them each serving one SRAM pin that the strict
+antenna deck needs apart, and 71 at the top (0.20%; 1.32% with 424
+inverters). The records of the runs give the rest.
 
 Flow
 ^^^^

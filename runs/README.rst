@@ -36,6 +36,8 @@ R13   2fbfd08   sign-off (whole)  top      +0.346  0        +0.044   0         0
 R16   a241c61   sign-off (whole)  slice    +0.148  0        +0.020   0         0          282,734
 R16   a241c61   sign-off (whole)  top      +0.387  0        +0.028   0         0          255,727 (own cells)
 R20   b473e06   sign-off (whole)  top      +0.387  0        +0.102   0         0          256,389 (own cells)
+M6    da27b18   sign-off (whole)  slice    +0.146  0        +0.015   0         0          282,758
+M6    da27b18   sign-off (whole)  top      +0.399  0        +0.101   0         0          256,186 (own cells)
 ===== ========= ================= ======== ======= ======== ======== ========= ========== ===================
 
 R10's timing is the flow's at global route (slow corner), before the
@@ -52,7 +54,11 @@ on the slice's GDS only, and are not in the table (record R12 to R16).
 R18 and R20 are R16's top from its closing round on; R18's sign-off
 failed ``antenna`` on a port net and was stopped; R20 is ``SIGNOFF PASS``
 on R16's slice, with flat timing met. R19 is a trial of the slice's ECO
-stage whose GDS passes the strict deck; it was not signed off.
+stage whose GDS passes the strict deck; it was not signed off. M6 is
+Release 1.1's release run: both levels from da27b18, which carries R19's
+and R20's changes, ``SIGNOFF PASS`` at both levels with every own check
+met (record M6). R21 is a trial on R20's top database after M6, not in
+the release.
 
 From R4 on the RTL is frozen (see below). R4 is ``SIGNOFF PASS``. R6's flow
 is cabebd1 with the timing round and final stage of 1d26925 (record R6).
@@ -127,6 +133,13 @@ F5    a241c61   R16: ``SIGNOFF PASS sgm_slice: 29 passed`` and ``SIGNOFF PASS sg
                 ``--record``); own checks pass but two: flat hold -0.010 ns at the fast corner (``pix_data[2]``)
                 and the strict antenna deck (one gate inside ``g_memory[1]`` at 220.04, Metal2). Not a release
                 run (record R12 to R16)
+M6    da27b18   Release 1.1: ``make release`` from a clean clone, empty HOME, 92 min, exit 0. ``SIGNOFF PASS
+                sgm_slice: 30 passed`` and ``SIGNOFF PASS sgm_top: 31 passed`` (lock, goals and record included)
+                in ``make signoff`` and again with ``--release``; every own check, the strict antenna deck (no
+                gate above 220) and the views check pass; then ``--record`` at both levels on the same build
+                (record M6)
+R21   trial     R20's top from its closing round, with hold buffers on input ports' own nets moved beside their
+                load: one antenna round, ``SIGNOFF PASS sgm_top: 30 passed``; not in Release 1.1 (record M6)
 ===== ========= ================================================================================================
 
 RTL freeze
@@ -159,3 +172,4 @@ Records
 * `M5: the release run of Release 1.0 <m5_release.rst>`_
 * `R10: shared tie cells and the smaller slice (not signed off) <r10_ties.rst>`_
 * `R12 to R16: Release 1.1's layout, the electrical ECO stage and the open antenna gate <r16_release11.rst>`_
+* `M6: the release run of Release 1.1 <m6_release.rst>`_
