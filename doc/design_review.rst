@@ -399,3 +399,154 @@ spare.
      - low
      - Corrected.
      - Plan, Spare cells.
+
+Metal revision 1
+----------------
+
+The changed interface (Register map, Responses) and the plan's Metal
+revisions section, as first written, were reviewed against the
+requirements before the layout work, by working these cases: a write to
+0x10, a read of 0x10 right after a write to ``CTRL``, unaligned 0x11 to
+0x13 and 0x14, IDLE and BUSY at 0x10, ``hresetn`` in the middle of an ID
+read, scan shift through the chain that the used spare joins, and a later
+metal revision that flips one bit. The first four came out defined and
+correct; the rest gave findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The head's RTL and testbench describe the revised die, so a sign-off
+       of the rebuilt Release 1.2 top against them fails ``rtl`` and
+       ``gatesim``; the plan said neither that the base is signed off nor
+       that it is not. The requirements keep the frozen design rebuildable
+       and the RTL change as a patch in ``eco/``.
+     - high
+     - The base is not signed off again (it is M7's); it is rebuilt from
+       the head's slave with the patch in ``eco/metal_revision_1/`` taken
+       back out and Release 1.2's flow, and proven equal to M7's databases
+       by SHA-256. The top's sign-off of record judges the metal-revised
+       top.
+     - ``make release-1-2-check`` in ``make signoff``; fault
+       ``own_release_1_2``; sign-off of ``sgm_top`` on R24 and M8.
+   * - V2
+     - The only top variant configuration compared against Release 1.2's
+       synthesis, so ``equiv`` of the ID read must fail, and no synthesis
+       of the head's RTL was built. The ``constant_output`` entry still
+       named ``ahb_hrdata[13]``.
+     - high
+     - ``build/sgm_top_mr1/1_synth.v`` is the synthesis of the head's RTL
+       and the reference of ``equiv``; the allowed constant outputs are
+       bits 14 and 15.
+     - Sign-off ``equiv``, ``rtl`` and ``structure`` on R24 and M8.
+   * - V3
+     - After revision 1 the slave has 17 spare gates and 5 flip-flops
+       within reach, below the planned 30 and 4, and the spare table
+       counted used spares as free.
+     - medium
+     - The plan states the capacity left; the spare table counts spares
+       in use and those left for each unit.
+     - Spare table on M8.
+   * - V4
+     - A revision-2 change file cannot run on the revision-1 database (the
+       stage takes only unused spares), and when it runs on the base it
+       reroutes all touched nets, so one flipped bit can change several
+       masks.
+     - medium
+     - Every revision is a change file on Release 1.2's base; the masks
+       that differ between revisions are measured with the mask list.
+       Holding revision 1's wires while a bit flips is left open.
+     - Trial R25 (revision 2) and its mask list against R24.
+   * - V5
+     - ``ahb_hrdata`` was not defined for a read whose data phase meets
+       ``hresetn`` falling: ``id_phase`` clears at once and the read
+       returns 0 with OKAY.
+     - medium
+     - The interface states that ``ahb_hrdata`` is 0 while ``hresetn`` is
+       low and that such a read returns 0.
+     - ``+test=ahb`` (reset in the data phase of an ID read).
+   * - V6
+     - ``ahb_hrdata`` was not defined in data phases other than an OKAY
+       read (IDLE, BUSY, writes), though the bench checks 0 there.
+     - low
+     - The interface states 0 in every data phase but that of an OKAY
+       read.
+     - ``+test=ahb`` (IDLE and BUSY at 0x10).
+   * - V7
+     - Scan shift and the four-state run read only the placed base, so the
+       spare in chain 5 was never shifted, and chain 5's new length was
+       given nowhere.
+     - medium
+     - ``make signoff`` runs both on the metal-revised top's routed
+       database; the plan and integration notes give chain 5 as 95
+       flip-flops.
+     - ``make scan-shift-check`` and ``make four-state-check`` on R24 and
+       M8.
+   * - V8
+     - The hold fallback on the scan hop (``buf_2`` then a ``nand2``)
+       inverts the chain; the hop from ``read_phase`` to the spare was not
+       named.
+     - low
+     - A fallback stage must not invert; both hops are named, and their
+       hold is measured.
+     - ``make metal-revision-paths`` (shift mode, fast corner) on R24 and
+       M8.
+   * - V9
+     - The plan's wire estimate (2 x 200 um, 0.7 ns) was too low: bit 28
+       runs 324 um out and 340 um back, and the slack left was not given.
+     - medium
+     - The plan gives the routed lengths and the Release 1.2 slack; the
+       new paths' slack is measured.
+     - ``make metal-revision-paths`` on R24 and M8; sign-off ``slack``
+       and ``electrical``.
+   * - V10
+     - ``net4825`` and ``_01422_`` reach exactly 8 loads, and three old
+       ``nand2`` cells are left with unloaded outputs.
+     - low
+     - The plan lists every tapped net's loads before and after.
+     - Sign-off ``electrical`` and ``structure`` on R24 and M8.
+   * - V11
+     - The plan's counts (20 gates, 162 edits) did not match the change
+       file (19 gates and a diode, 165 edits).
+     - low
+     - Corrected, with the diode in the table.
+     - ECO stage report of R24.
+   * - V12
+     - The kit tie cells in the RTL might not build in sign-off's bench,
+       and the RTL comment said they are kept through layout.
+     - medium
+     - Sign-off brings the kit's models; the project's own bench script
+       and four-state run read ``tb/sgm_tb_kit_ties.sv``. The comment says
+       synthesis keeps them, and the plan says what a later base's flow
+       must do.
+     - Sign-off ``design`` and ``bench`` in CI; ``make four-state-check``.
+   * - V13
+     - The plan did not say where the base's hash is kept or which files
+       it covers.
+     - low
+     - ``eco/metal_revision_1/release_1_2.sha256`` holds the slave's RTL
+       and both levels' routed databases.
+     - ``make release-1-2-check`` on R24 and M8.
+   * - V14
+     - The mask list's base-layer check repeats sign-off's ``frozen``, and
+       it was not said which GDS it reads.
+     - low
+     - Kept as the hand-off's own view of the masks: it reads the two GDS
+       files with slices and SRAMs merged, where ``frozen`` reads the
+       databases.
+     - ``make mask-list`` on M8; fault ``own_mask_list``.
+   * - V15
+     - The ID's Reset column gave values for a register without a reset,
+       the encoding of ``BASE`` was not given, and software could not tell
+       Releases 1.0 to 1.2 apart.
+     - low
+     - The Reset column reads fixed, ``BASE`` is the release of the base
+       layers in two hex digits, and the integration notes give the probe
+       (a read of 0x10 that gets ERROR means a die before Release 1.3).
+     - Interface, Register map; integration notes.

@@ -116,7 +116,8 @@ Reset       Effect
             current settings from the register block and raises ``pix_ready`` only when they
             have arrived. The next accepted pixel is the first pixel of a new frame (pair 0).
 ``hresetn`` The register block returns to its reset values and the slave ignores the bus while
-            ``hresetn`` is low, with ``ahb_hreadyout`` high and ``ahb_hresp`` low. A transfer in
+            ``hresetn`` is low, with ``ahb_hreadyout`` high, ``ahb_hresp`` low and ``ahb_hrdata``
+            0. A read whose data phase sees ``hresetn`` fall returns 0 from then on. A transfer in
             the first cycle after release is served normally. The core side is not reset: a
             frame in progress completes with the settings it started with. The reset values
             reach the core side through the crossing like any write, so ``CTRL.ENABLE`` = 0
@@ -146,10 +147,26 @@ Offset Name       Access Field       Reset      Description
                          [1] LOADED  0          the core side holds settings from the register block
                          [31:16]     0          frames completed since the core reset, modulo 65536
                          FRAMES
+0x10   ID         RO     [12:0]      fixed      reserved, reads 0
+                         [15:13]     fixed      metal revision of the die, 1 on this die
+                         METAL
+                         [23:16]     fixed      base layers of the die, 0x12 on this die (those of
+                         BASE                   Release 1.2)
+                         [31:24]     fixed      part number of the engine, 0x51
+                         PART
 ====== ========== ====== =========== ========== =========================================================
 
 The core side clamps ``WIDTH`` to 16 to 512 and ``HEIGHT`` to 4 to 1023.
 ``SIZE`` reads back the value written, not the clamped one.
+
+``ID`` tells the revisions of the die apart. Its value is fixed in the
+layout and has no reset: every read returns 0x5112_2000 on this die, which
+is metal revision 1 on the base layers of Release 1.2 (part 0x51, base
+layers 0x12, metal revision 1). ``BASE`` gives the release whose base layers
+the die carries, as two hex digits (0x12 for 1.2). A later metal revision on
+the same base changes only ``METAL``, and a new set of base layers changes
+``BASE`` and starts ``METAL`` again. Dies built as Releases 1.0 to 1.2 have
+no ``ID``, and a read of 0x10 there gets ERROR.
 
 Write timing
 ~~~~~~~~~~~~
@@ -173,11 +190,12 @@ get OKAY and change nothing. A transfer gets the two-cycle ERROR response
 (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high) and changes
 nothing when
 
-* its address is above 0x0C or not word aligned,
+* its address is above 0x10 or not word aligned,
 * ``ahb_hsize`` is not 0b010 (word), or
-* it writes ``STATUS``.
+* it writes ``STATUS`` or ``ID``.
 
-A read that gets ERROR returns 0 on ``ahb_hrdata``.
+``ahb_hrdata`` is 0 in every data phase but that of an OKAY read, so a read
+that gets ERROR, a write, and IDLE and BUSY transfers all see 0 there.
 
 Where requests meet
 -------------------
