@@ -55,7 +55,7 @@ for file in rtl/sgm_pkg.sv rtl/*.sv; do
     sources+=("$file")
   fi
 done
-sources+=(tb/models/sg13g2_slgcp_1.v)
+sources+=(tb/models/sg13g2_slgcp_1.v tb/sgm_tb_kit_ties.sv)
 sources+=("$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 simulate rtl "${sources[@]}"
 

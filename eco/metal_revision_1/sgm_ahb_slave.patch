@@ -1,0 +1,80 @@
+diff --git a/rtl/sgm_ahb_slave.sv b/rtl/sgm_ahb_slave.sv
+index a2c002b..842bd25 100644
+--- a/rtl/sgm_ahb_slave.sv
++++ b/rtl/sgm_ahb_slave.sv
+@@ -1,6 +1,6 @@
+ // AHB-Lite register block on hclk. OKAY transfers take no wait states, and writes land at the end of their
+-// data phase, so a read in the next transfer already returns the new value. Unmapped, unaligned, non-word
+-// and STATUS-write transfers get the two-cycle ERROR response and change nothing.
++// data phase, so a read in the next transfer already returns the new value. Unmapped, unaligned, non-word,
++// STATUS-write and ID-write transfers get the two-cycle ERROR response and change nothing.
+ module sgm_ahb_slave
+   import sgm_pkg::*;
+ (
+@@ -32,33 +32,40 @@ module sgm_ahb_slave
+   localparam logic [1:0] PENALTY = 2'd1;
+   localparam logic [1:0] SIZE = 2'd2;
+   localparam logic [1:0] STATUS = 2'd3;
++  localparam logic [7:0] ID_ADDRESS = 8'h10;
++  localparam logic [7:0] PART_NUMBER = 8'h51;
++  localparam logic [7:0] BASE_REVISION = 8'h12;
+ 
+   logic        transfer;
+   logic        transfer_error;
+   logic        write_phase;
+   logic        read_phase;
++  logic        id_phase;
+   logic [1:0]  phase_register;
+   logic        error_first;
+   logic        error_last;
+   logic [17:0] status;
++  logic [2:0]  metal_revision;
+ 
+   // address phase
+   assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
+-  assign transfer_error = ahb_haddr > 8'h0C
++  assign transfer_error = ahb_haddr > ID_ADDRESS
+                        || ahb_haddr[1:0] != 2'b00
+                        || ahb_hsize != 3'b010
+-                       || (ahb_hwrite && ahb_haddr[3:2] == STATUS);
++                       || (ahb_hwrite && (ahb_haddr[4] || ahb_haddr[3:2] == STATUS));
+ 
+   always_ff @(posedge hclk or negedge hresetn) begin
+     if (!hresetn) begin
+       write_phase <= 1'b0;
+       read_phase <= 1'b0;
++      id_phase <= 1'b0;
+       phase_register <= CTRL;
+       error_first <= 1'b0;
+       error_last <= 1'b0;
+     end else begin
+       write_phase <= transfer && !transfer_error && ahb_hwrite;
+-      read_phase <= transfer && !transfer_error && !ahb_hwrite;
++      read_phase <= transfer && !transfer_error && !ahb_hwrite && !ahb_haddr[4];
++      id_phase <= transfer && !transfer_error && !ahb_hwrite && ahb_haddr[4];
+       error_first <= transfer && transfer_error;
+       error_last <= error_first;
+       if (transfer) begin
+@@ -94,6 +101,12 @@ module sgm_ahb_slave
+     end
+   end
+ 
++  // Metal revision: each bit is a kit tie cell of its own, which synthesis keeps with its AND gate, so that the
++  // layout can change a bit in metal by moving that gate's input to the other constant.
++  (* keep *) sg13g2_tiehi u_metal_revision_0 (.L_HI(metal_revision[0]));
++  (* keep *) sg13g2_tielo u_metal_revision_1 (.L_LO(metal_revision[1]));
++  (* keep *) sg13g2_tielo u_metal_revision_2 (.L_LO(metal_revision[2]));
++
+   // data phase response
+   assign ahb_hreadyout = !error_first;
+   assign ahb_hresp = error_first || error_last;
+@@ -108,6 +121,9 @@ module sgm_ahb_slave
+         default: ahb_hrdata = {status[17:2], 14'd0, status[1:0]};
+       endcase
+     end
++    if (id_phase) begin
++      ahb_hrdata = ahb_hrdata | {PART_NUMBER, BASE_REVISION, metal_revision, 13'd0};
++    end
+   end
+ 
+ endmodule
