@@ -117,6 +117,27 @@ proc clock_port {inst} {
   return none
 }
 
+# A spare is in use once an ECO has wired it: an output drives a net, or a diode sits on a net that no tie step made.
+proc spare_used {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+      if {$net ne "NULL"} {
+        return 1
+      }
+    } elseif {$net ne "NULL" && ![string match tie_share_* [$net getName]] && [$mterm getName] ne "CLK"} {
+      set signal 1
+    }
+  }
+  return [expr {!$outputs && [info exists signal]}]
+}
+
 proc spare_kind {master_name} {
   if {[dict exists $::flop_masters $master_name]} {
     return flop
@@ -155,7 +176,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
   }
   if {[regexp {^spare_(c[0-9]+)_\S+_[a-z]$} [$inst getName] -> cluster]} {
-    lappend spares [list $inst $cluster [spare_kind $master_name]]
+    lappend spares [list $inst $cluster [spare_kind $master_name] [spare_used $inst]]
     continue
   }
   if {![$inst isPlaced] || $filler || [regexp {^sg13g2_(tiehi|tielo|antenna)} $master_name]} {
@@ -175,8 +196,10 @@ set clusters [dict create]
 set spare_area 0.0
 set spare_leakage 0.0
 set totals [dict create gate 0 inverter 0 buffer 0 multiplexer 0 flop 0 diode 0]
+set used_total 0
 foreach entry $spares {
-  lassign $entry inst cluster kind
+  lassign $entry inst cluster kind used
+  incr used_total $used
   set master [$inst getMaster]
   set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
   set spare_leakage [expr {$spare_leakage + [dict get $leakage [$master getName]]}]
@@ -191,9 +214,11 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
   set sum_x 0.0
   set sum_y 0.0
   set clock none
+  set used_count 0
   set cells [dict get $clusters $cluster]
   foreach entry $cells {
-    lassign $entry inst cluster kind
+    lassign $entry inst cluster kind used
+    incr used_count $used
     lassign [centre $inst] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
@@ -203,12 +228,13 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
       set port [clock_port $inst]
       set clock $port
     }
-    lappend spare_places [list $kind $x $y $port]
+    lappend spare_places [list $kind $x $y $port $used]
   }
   set x [expr {$sum_x / [llength $cells]}]
   set y [expr {$sum_y / [llength $cells]}]
   lappend centres [list $x $y]
-  lappend cluster_rows [concat [list $cluster [format %.1f $x] [format %.1f $y] $clock] [dict values $counts]]
+  lappend cluster_rows [concat [list $cluster [format %.1f $x] [format %.1f $y] $clock] [dict values $counts] \
+    [list $used_count]]
 }
 
 if {![dict size $clusters]} {
@@ -322,8 +348,10 @@ foreach {unit patterns} $units {
   }
   set gates 0
   set flops 0
+  set gates_used 0
+  set flops_used 0
   foreach place $spare_places {
-    lassign $place kind x y port
+    lassign $place kind x y port used
     if {$kind eq "diode" || ($kind eq "flop" && ($port ne $clock || $clock eq "none"))} {
       continue
     }
@@ -332,13 +360,15 @@ foreach {unit patterns} $units {
     }
     if {$kind eq "flop"} {
       incr flops
+      incr flops_used $used
     } else {
       incr gates
+      incr gates_used $used
     }
   }
   set pass [expr {[llength $points] > 0 && $gates >= $minimum_gates && $flops >= $minimum_flops}]
   set text "registers [llength $points], gates $gates, flip-flops $flops of $clock within $reach um\
-    (at least $minimum_gates and $minimum_flops)"
+    (at least $minimum_gates and $minimum_flops); in use $gates_used and $flops_used"
   set shown "every other register"
   if {[llength $patterns]} {
     set shown [join [lmap pattern $patterns {string map {\\ {}} "``$pattern``"}] ", "]
@@ -353,7 +383,8 @@ foreach {unit patterns} $units {
     puts [format "%-4s %-40s %s" INFO spare_reach/$level/$unit $text]
     set verdict "reported"
   }
-  lappend unit_rows [list $unit $shown [llength $points] $clock $gates $flops $verdict]
+  lappend unit_rows [list $unit $shown [llength $points] $clock $gates $gates_used [expr {$gates - $gates_used}] \
+    $flops $flops_used [expr {$flops - $flops_used}] $verdict]
 }
 if {[llength $outside]} {
   puts "registers outside every unit: [llength $outside], first [lindex $outside 0]"
@@ -400,6 +431,7 @@ set summary [list \
   [list "Gates (inverters, buffers and multiplexers included)" $gate_count ""] \
   [list Flip-flops [dict get $totals flop] ""] \
   [list Diodes [dict get $totals diode] ""] \
+  [list "In use (wired by an ECO)" $used_total ""] \
   [list "Area (um2)" [format %.1f $spare_area] "[share $spare_area $cell_area] of [format %.1f $cell_area]"] \
   [list "Leakage at $corner (nW)" [format %.2f [expr {$spare_leakage / 1000}]] \
     "[share $spare_leakage $cell_leakage] of [format %.2f [expr {$cell_leakage / 1000}]]"]]
@@ -413,8 +445,9 @@ lappend text "In run $run, $level carries [dict size $clusters] clusters of spar
 lappend text [rst_table {Item Value Share} $summary] ""
 lappend text "Clusters" "~~~~~~~~" ""
 lappend text "A cluster's centre is the mean of its cells' centres, in um. The clock is the port that its\
-  flip-flop's clock tree starts from." ""
-set header {Cluster x y Clock {Logic gates} Inverters Buffers Multiplexers Flip-flops Diodes}
+  flip-flop's clock tree starts from. A spare is in use once an ECO has wired it: an output drives a net, or\
+  a diode sits on a signal net." ""
+set header {Cluster x y Clock {Logic gates} Inverters Buffers Multiplexers Flip-flops Diodes {In use}}
 lappend text [rst_table $header $cluster_rows] ""
 lappend text "Coverage" "~~~~~~~~" ""
 if {[llength $centres]} {
@@ -438,8 +471,10 @@ lappend text "Units" "~~~~~" ""
 lappend text "A unit is located by its registers. Its spares are those within $reach um of at least one of\
   them; flip-flops count only on the unit's own clock, the port that most of its registers trace back to.\
   Each unit needs $minimum_gates gates (inverters, buffers and multiplexers included, diodes not) and\
-  $minimum_flops flip-flops." ""
-lappend text [rst_table {Unit {Register names} Registers Clock Gates Flip-flops Result} $unit_rows]
+  $minimum_flops flip-flops as placed; the result judges that, and the table gives beside it the spares in use\
+  and those left." ""
+lappend text [rst_table {Unit {Register names} Registers Clock Gates {Gates used} {Gates left} Flip-flops \
+  {Flip-flops used} {Flip-flops left} Result} $unit_rows]
 if {[llength $outside]} {
   lappend text "" "[llength $outside] registers belong to no unit, among them ``[lindex $outside 0]``."
 }

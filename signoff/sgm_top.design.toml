@@ -1,5 +1,4 @@
-# Top level: the SRAMs, the slice views, modes, exceptions, crossings and port budgets, shared by the release and
-# its ECO variant
+# Top level: the SRAMs, the slice views, modes, exceptions, crossings and port budgets
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
@@ -72,9 +71,9 @@ load_ff = 20
 # Bits that the register map and the disparity format leave at 0
 [[allow]]
 what = "constant_output"
-names = ["ahb_hrdata[13]", "ahb_hrdata[14]", "ahb_hrdata[15]", "disp_data[9]", "disp_data[10]", "disp_data[11]",
-         "disp_data[12]", "disp_data[13]", "disp_data[14]", "disp_data[15]"]
-reason = "no register has a field in bits 13 to 15, and disparities of 32 candidates in 1/16 pixel fit in bits 8 to 0"
+names = ["ahb_hrdata[14]", "ahb_hrdata[15]", "disp_data[9]", "disp_data[10]", "disp_data[11]", "disp_data[12]",
+         "disp_data[13]", "disp_data[14]", "disp_data[15]"]
+reason = "bits 14 and 15 are only the metal revision's, 0 on this die, and disparities of 32 candidates in 1/16 pixel fit in bits 8 to 0"
 
 # Write data bits that no register field takes, and the transfer type's low bit
 [[allow]]

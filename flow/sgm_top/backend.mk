@@ -65,9 +65,10 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/sgm_top.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/6_final_gds.log 2>&1
 
-# Hand-off views of the top: abstract, netlist, both modes' SDCs, and for each corner its parasitics and Liberty
-# model, each corner in a session of its own, on the slice's views at the same corner.
-TOP_VIEWS_DIR    := $(TOP)/views
+# Hand-off views of the top of this release, the metal-revised top: abstract, netlist, both modes' SDCs, and for
+# each corner its parasitics and Liberty model, each corner in a session of its own, on the slice's views at the
+# same corner.
+TOP_VIEWS_DIR    := $(TOP_FINAL)/views
 TOP_CORNER_VIEWS  = $(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/sgm_top_$(corner).lib)
 .PHONY: top-views
 top-views: $(TOP_VIEWS_DIR)/sgm_top.lef $(TOP_CORNER_VIEWS) $(TOP_VIEWS_DIR)/sgm_top_func.sdc \
@@ -75,9 +76,12 @@ top-views: $(TOP_VIEWS_DIR)/sgm_top.lef $(TOP_CORNER_VIEWS) $(TOP_VIEWS_DIR)/sgm
 $(TOP_VIEWS_DIR)/sgm_top_func.sdc $(TOP_VIEWS_DIR)/sgm_top_shift.sdc: $(TOP_VIEWS_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(TOP_VIEWS_DIR)
 	cp $< $@
-$(TOP_VIEWS_DIR)/sgm_top.lef: $(TOP)/6_final.odb $(FLOW_DIR)/sgm_top/view_abstract.tcl $(TOP_SETUP)
-	$(call stage,sgm_top,view_abstract,view_abstract)
-$(TOP_CORNER_VIEWS): $(TOP_VIEWS_DIR)/sgm_top_%.lib: $(TOP)/6_final.odb $(SLICE_VIEWS)/sgm_slice_%.lib \
+$(TOP_VIEWS_DIR)/sgm_top.lef: $(TOP_FINAL)/6_final.odb $(FLOW_DIR)/sgm_top/view_abstract.tcl $(TOP_SETUP)
+	$(FLOW_ENV) BUILD_DIR=$(TOP_FINAL) \
+	  openroad -threads $(THREADS) -no_init -exit -log $(TOP_FINAL)/logs/view_abstract.log \
+	  $(FLOW_DIR)/sgm_top/view_abstract.tcl
+$(TOP_CORNER_VIEWS): $(TOP_VIEWS_DIR)/sgm_top_%.lib: $(TOP_FINAL)/6_final.odb $(SLICE_VIEWS)/sgm_slice_%.lib \
                      $(FLOW_DIR)/sgm_top/view_timing.tcl $(FLOW_DIR)/lib/backend.tcl $(TOP_SETUP)
-	$(FLOW_ENV) BUILD_DIR=$(TOP) CORNER=$* \
-	  openroad -threads $(THREADS) -no_init -exit -log $(TOP)/logs/view_timing_$*.log $(FLOW_DIR)/sgm_top/view_timing.tcl
+	$(FLOW_ENV) BUILD_DIR=$(TOP_FINAL) CORNER=$* \
+	  openroad -threads $(THREADS) -no_init -exit -log $(TOP_FINAL)/logs/view_timing_$*.log \
+	  $(FLOW_DIR)/sgm_top/view_timing.tcl
