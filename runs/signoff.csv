@@ -33,23 +33,8 @@ sgm_top,exceptions,12
 sgm_top,hold_slack_ns,0.099756
 sgm_top,max_delays_ns,62.5
 sgm_top,period_ns,10
-sgm_top,power_mw,318.797
+sgm_top,power_mw,318.8
 sgm_top,setup_slack_ns,0.572264
-sgm_top,synth_cells,13464
-sgm_top,timed_endpoints,11202
-sgm_top,wire_length_um,1.10977e+06
-sgm_top-eco,bench_cycles,4985
-sgm_top-eco,bench_pixels_per_kcycle,1000
-sgm_top-eco,cell_area_um2,265354
-sgm_top-eco,core_area_um2,8.44854e+06
-sgm_top-eco,die_area_um2,8.49313e+06
-sgm_top-eco,excepted_endpoints,216
-sgm_top-eco,exceptions,12
-sgm_top-eco,hold_slack_ns,0.099756
-sgm_top-eco,max_delays_ns,62.5
-sgm_top-eco,period_ns,10
-sgm_top-eco,power_mw,318.797
-sgm_top-eco,setup_slack_ns,0.572264
-sgm_top-eco,synth_cells,13464
-sgm_top-eco,timed_endpoints,11202
-sgm_top-eco,wire_length_um,1.10977e+06
+sgm_top,synth_cells,13438
+sgm_top,timed_endpoints,11210
+sgm_top,wire_length_um,1.11376e+06
