@@ -76,6 +76,7 @@ signoff:
 	$(MAKE) four-state-check FOUR_STATE_NETLIST=$(TOP_FINAL)/6_final.odb FOUR_STATE_SLICE_NETLIST=$(SLICE)/6_final.odb \
 	  FOUR_STATE_BUILD=build/own_sim/four_state_final || status=1; \
 	$(MAKE) -k target-checks || status=1; \
+	$(MAKE) top-final-htree-report || status=1; \
 	$(MAKE) floorplan-check FLOORPLAN_STAGE=6_final FLOORPLAN_TOP_DB=$(TOP_FINAL)/6_final.odb || status=1; \
 	$(MAKE) mask-list MASK_LIST_OUT=build/mask_list.rst || status=1; \
 	wait; cat build/antenna_strict.log build/eco_proofs.log; \

@@ -36,6 +36,15 @@ top-htree-report: $(TOP)/$(HTREE_STAGE).odb
 	$(FLOW_ENV) BUILD_DIR=$(TOP) HTREE_STAGE=$(HTREE_STAGE) \
 	  openroad -threads $(THREADS) -no_init -exit -log $(TOP)/logs/htree_report.log scripts/htree_report.tcl
 
+# The same on the metal-revised top, routed and extracted, with the top's copies of the slice views
+top-final-htree-report: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/sgm_slice_slow.lib $(TOP_FINAL)/sgm_slice_fast.lib
+	$(FLOW_ENV) BUILD_DIR=$(TOP_FINAL) HTREE_STAGE=6_final \
+	  openroad -threads $(THREADS) -no_init -exit -log $(TOP_FINAL)/logs/htree_report.log scripts/htree_report.tcl
+
+$(TOP_FINAL)/sgm_slice_%.lib: $(TOP)/sgm_slice_%.lib
+	@mkdir -p $(dir $@)
+	cp $< $@
+
 top-global-route: $(TOP)/5_1_global_route.odb
 $(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb $(FLOW_DIR)/sgm_top/global_route.tcl $(TOP_BACKEND)
 	$(call stage,sgm_top,global_route,5_1_global_route)
