@@ -45,6 +45,8 @@ E1    a6856be   sign-off (whole)  slice    +0.026  0        +0.025   n/a       0
 E2    a6856be   sign-off (whole)  top      +0.572  0        +0.100   n/a       0          265,354 (own cells)
 M7    eccf9a7   sign-off (whole)  slice    +0.026  0        +0.025   0         0          291,431
 M7    eccf9a7   sign-off (whole)  top      +0.572  0        +0.100   0         0          265,354 (own cells)
+R24   db063d2   sign-off (whole)  top      +0.572  0        +0.100   n/a       0          265,354 (own cells)
+R25   db063d2   routed, GDS       top      not run not run  not run  n/a       0 (router) 265,354 (own cells)
 ===== ========= ================= ======== ======= ======== ======== ========= ========== ===================
 
 R10's timing is the flow's at global route (slow corner), before the
@@ -75,6 +77,12 @@ every own check met; its flow is 08a854a with the slice's electrical ECO
 stage of e6a480c. E1 and E2 are R23's metal-only ECO variants, each
 ``SIGNOFF PASS`` with ``frozen`` against R23's database. M7 is Release
 1.2's release run, whose databases equal R23's (record M7).
+
+R24 is metal revision 1 of the top, the change file of
+``eco/metal_revision_1`` on R23's top (equal to M7's), ``SIGNOFF PASS``
+with ``frozen`` against it and ``equiv`` against the head's synthesis; R25
+is a trial of revision 2 on the same base, routed and compared by the
+mask list only (record R24 and R25).
 
 From R4 on the RTL is frozen (see below). R4 is ``SIGNOFF PASS``. R6's flow
 is cabebd1 with the timing round and final stage of 1d26925 (record R6).
@@ -168,6 +176,11 @@ M7    eccf9a7   Release 1.2: ``make release`` from a clean clone, empty HOME, 12
                 in ``make signoff`` and again with ``--release``; both ECO proofs ``SIGNOFF PASS`` with
                 ``frozen`` (31 and 32 passed); every own check, the strict antenna deck and the views check pass;
                 databases equal to R23's (record M7)
+R24   db063d2   metal revision 1 on R23's top: ``SIGNOFF PASS sgm_top: 31 passed`` with ``--record``, ``frozen``
+                5 of 5, ``equiv`` against the head's synthesis, no cell added, removed, resized or moved; every own
+                check, the strict antenna deck and the mask list pass (record R24 and R25)
+R25   db063d2   trial of metal revision 2 on R23's top: routed clean in 76 s; 7 metal layers differ from R24's
+                (record R24 and R25)
 ===== ========= ================================================================================================
 
 RTL freeze
@@ -203,3 +216,4 @@ Records
 * `M6: the release run of Release 1.1 <m6_release.rst>`_
 * `R22 to R23, E1 and E2: spare cells and the metal-only ECO proofs <r22_r23_spares.rst>`_
 * `M7: the release run of Release 1.2 <m7_release.rst>`_
+* `R24 and R25: metal revision 1 on Release 1.2's base, and a revision 2 trial <r24_r25_metal_revision.rst>`_
