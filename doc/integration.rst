@@ -5,11 +5,13 @@ This note is for the chip team that places ``sgm_top`` in the SoC. The
 ports, registers and resets are specified in the interface document, and
 the plan gives the floorplan and clocking.
 
-It describes Release 1.2, commit eccf9a7, as its release run M7 built
-it from a clean clone: both levels signed off, with every own check met
-(see the runs' record). Every figure below comes from M7 unless it names
-another run. Release 1.1 is commit da27b18 and Release 1.0 commit
-65307de; the sections Release 1.2 and Release 1.1 list what changed.
+It describes Release 1.3, commit 9772f4b, as its release run M8 built
+it from a clean clone: metal revision 1 on the base layers of Release
+1.2, both levels signed off, with every own check met (see the runs'
+record). Every figure below comes from M8 unless it names another run.
+Release 1.2 is commit eccf9a7, Release 1.1 commit da27b18 and Release
+1.0 commit 65307de; the sections Release 1.3, Release 1.2 and Release 1.1
+list what changed.
 
 Hand-off views
 --------------
@@ -33,13 +35,14 @@ slice netlist          ``build/sgm_slice/views/6_final.v``              ``make s
 slice parasitics       ``build/sgm_slice/views/sgm_slice_CORNER.spef``  ``make slice-spef``
 slice constraints      ``build/sgm_slice/views/sgm_slice.sdc`` (func),  ``make slice-views``
                        ``sgm_slice_shift.sdc``
-top layout             ``build/sgm_top/6_final.gds``                    ``make top-final``
-top abstract           ``build/sgm_top/views/sgm_top.lef``              ``make top-views``
-top timing             ``build/sgm_top/views/sgm_top_CORNER.lib``       ``make top-views``
-top netlist            ``build/sgm_top/views/sgm_top.v``                ``make top-views``
-top parasitics         ``build/sgm_top/views/sgm_top_CORNER.spef``      ``make top-views``
-top constraints        ``build/sgm_top/views/sgm_top_func.sdc``,        ``make top-views``
+top layout             ``build/sgm_top_mr1/6_final.gds``                ``make top-metal-revision``
+top abstract           ``build/sgm_top_mr1/views/sgm_top.lef``          ``make top-views``
+top timing             ``build/sgm_top_mr1/views/sgm_top_CORNER.lib``   ``make top-views``
+top netlist            ``build/sgm_top_mr1/views/sgm_top.v``            ``make top-views``
+top parasitics         ``build/sgm_top_mr1/views/sgm_top_CORNER.spef``  ``make top-views``
+top constraints        ``build/sgm_top_mr1/views/sgm_top_func.sdc``,    ``make top-views``
                        ``sgm_top_shift.sdc``
+mask list              ``doc/mask_list.rst`` (committed)                ``make mask-list``
 ====================== ================================================ =====================
 
 Each Liberty model is written by OpenROAD's ``write_timing_model`` from
@@ -55,8 +58,11 @@ budgets of sign-off still pass). Each LEF abstract blocks every layer that its l
 uses, so a level above routes around it and joins only its pins; the
 top's supply pins are on TopMetal2, the slice's on TopMetal1.
 
-``make top-final`` places the top on the routed slice's LEF and Liberty
-views above, so it builds the slice first. ``make SLICE_EARLY=1
+The top's views are those of the metal-revised top
+(``build/sgm_top_mr1``). ``make top-final`` builds the base of Release 1.2
+in ``build/sgm_top``, on the routed slice's LEF and Liberty views above,
+so it builds the slice first; ``make top-metal-revision`` then applies the
+metal revision to it. ``make SLICE_EARLY=1
 top-global-place`` places the top on the slice's power-grid abstract and
 a model of the placed slice instead, which is how CI runs it; figures from
 such a top are estimates. ``make signoff`` builds both levels from a clean
@@ -180,13 +186,41 @@ directly by the AHB-Lite slave and must be released on an ``hclk`` edge,
 as AHB-Lite requires. In scan test mode (``test_mode`` = 1) the core reset
 bypasses its synchronizer.
 
+Die revisions
+-------------
+
+Software tells the dies apart by the ``ID`` register at 0x10 (interface,
+Register map). It reads 0x5112_2000 on a Release 1.3 die:
+
+============ ====== ====== ================================================
+Field        Bits   Value  Meaning
+============ ====== ====== ================================================
+``PART``     31:24  0x51   the engine
+``BASE``     23:16  0x12   base layers of Release 1.2
+``METAL``    15:13  1      metal revision 1 of those base layers
+reserved     12:0   0
+============ ====== ====== ================================================
+
+Dies built as Releases 1.0 to 1.2 have no ``ID``: a read of 0x10 gets
+the two-cycle ERROR response there, which most bus masters turn into a
+bus fault. A driver should therefore read 0x10 with the fault caught: an
+ERROR means a die of Release 1.2 or earlier (the three share one
+register map and cannot be told apart by the bus), and otherwise
+``BASE`` and ``METAL`` name the die. A later metal revision on the same
+base changes only ``METAL``, and a new set of base layers changes
+``BASE`` (0xMN for the base of Release M.N) and starts ``METAL`` again.
+Writes to 0x10 get ERROR and change nothing.
+
 Scan
 ----
 
 Six chains are stitched by location: chains 0 to 3 run through
 ``u_slice0`` to ``u_slice3`` (2,419 flip-flops each), chain 4 through the
-top's core-clock flip-flops and chain 5 through its fabric-clock
-flip-flops. Every chain holds one clock domain. Shift runs at 25 MHz with
+top's core-clock flip-flops (2,236) and chain 5 through its fabric-clock
+flip-flops. Chain 5 holds 95 flip-flops on a Release 1.3 die and 94 on
+dies of Releases 1.0 to 1.2: the metal revision puts the spare flip-flop
+that holds ``id_phase`` between ``read_phase_reg`` and
+``height[0]_reg``, so test patterns differ between the revisions. Every chain holds one clock domain. Shift runs at 25 MHz with
 ``scan_en`` and ``test_mode`` at 1. Every clock gate's test enable is
 driven by ``scan_en``.
 
@@ -309,7 +343,9 @@ At the top 81 cells, all buffers or tie inverters in the channel, along
 the south edge and at the band's east end, have no cluster within
 150 um.
 
-A metal-only ECO is a change file applied to the released routed
+Release 1.3 uses 21 of the top's spares (Release 1.3, below); the spare
+table counts, for each unit, the spares in use and those left. A
+metal-only ECO is a change file applied to the released routed
 database (README, Use). It changes only metal and via masks: in the
 slice Metal1 to Metal4 and Via1 to Via3, at the top Metal1 to TopMetal1
 and Via1 to TopVia1. Each variant is signed off with ``[frozen]``
@@ -317,6 +353,73 @@ against the release, holding every cell and place, the pins, the
 outline and the masks above those. A slice variant changes all four
 slice placements; the top's layout would then have to be merged with the
 variant's GDS and timed flat again, which the release does not do.
+
+Release 1.3
+-----------
+
+Release 1.3 is metal revision 1 of Release 1.2's base layers: the
+``ID`` register (Die revisions, above) added to the AHB-Lite slave in
+metal only, from 19 spare gates, one spare flip-flop and one spare diode
+of clusters c18, c19 and c27 (plan, Metal revisions). Every cell, place,
+pin, the outline and the power grid are Release 1.2's, and the slice is
+unchanged. The top's sign-off of record is ``signoff/sgm_top.toml``, on
+the metal-revised top in ``build/sgm_top_mr1``: ``frozen`` against the
+base rebuilt from the repository (whose routed databases ``make signoff``
+checks against Release 1.2's by SHA-256), ``equiv`` against the synthesis
+of the head's RTL and ``rtl`` against that RTL, with no cell added,
+removed, resized or moved. The full-layer build of the head's RTL is not
+part of this release.
+
+The masks that differ from Release 1.2 are Metal1 to Metal5 and Via1 to
+Via4; TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are
+equal (``doc/mask_list.rst``, generated by ``make mask-list`` from the
+two GDS files with the slices and SRAMs merged; Metal1 counts as changed
+where new via cells land on it).
+
+=============================================== ================= =================
+Figure                                          Release 1.2 (M7)  Release 1.3 (M8)
+=============================================== ================= =================
+top placed cells (spares included)              14,613            14,613
+spares in use at the top                        0                 21 of 548
+spares left near the AHB-Lite slave (gates,     36, 6             17, 5
+``hclk`` flip-flops)
+nets rerouted by the change                     n/a               63 (56 touched)
+top setup, slow / hold, fast                    +0.572 / +0.100   +0.572 / +0.100
+flat setup, slow (cycle B) / hold, fast         +0.044 / +0.025   +0.044 / +0.025
+worst new path, setup slow / hold fast          n/a               +2.570 / +0.194
+die power on the workload                       318.8 mW          318.8 mW
+top IR drop (VDD)                               0.085%            0.085%
+scan chain 5                                    94 flip-flops     95 flip-flops
+=============================================== ================= =================
+
+The worst new setup path runs from ``phase_register[1]_reg`` to
+``ahb_hrdata[28]``, out to c27 and back; the worst new hold path is the
+scan hop from ``read_phase_reg`` into the spare flip-flop. The ECO stage
+ran in 74 s on run R24.
+
+A later metal revision is a change file on the same base. The change
+file of revision 1 sets ``METAL`` by the ``B`` pins of three ``nor2``
+gates, a zero net giving 1 and the cluster's one net 0. Revision 2
+(``METAL`` = 010) differs in four lines: bit 13's gate gains
+
+.. code-block:: text
+
+   disconnect spare_c19_sg13g2_nor2_1_a B
+   connect spare_c19_sg13g2_nor2_1_a B mr1_one_c19
+
+and bit 14's gate loses
+
+.. code-block:: text
+
+   disconnect spare_c19_sg13g2_nor2_1_b B
+   connect spare_c19_sg13g2_nor2_1_b B mr1_one_c19
+
+so that its ``B`` stays on its zero net. The RTL's ``u_metal_revision_0``
+becomes an ``sg13g2_tielo`` and ``u_metal_revision_1`` an
+``sg13g2_tiehi``, and the synthesis of that RTL is the new reference.
+The stage routes every touched net again, so on trial R25 seven metal
+layers (Metal1 to Metal4, Via1 to Via3) differed from revision 1, not
+only the vias at the two pins.
 
 Release 1.2
 -----------
@@ -439,6 +542,12 @@ Known characteristics
   input port's own net, ahead of the port buffer; the antenna stage that
   follows puts diodes where the check then reports a gate, and fails if
   any is left after three rounds (on M7 one round cleared it).
+- The AHB-Lite slave keeps 17 spare gates and 5 ``hclk`` flip-flops
+  within 150 um after metal revision 1, below the 30 and 4 planned for a
+  unit. A further change there would use clusters farther out, with
+  wires like bit 28's (324 um out and 340 um back).
+- The three ``nand2`` cells whose place the metal revision's ``a21oi``
+  gates took stay in the layout with their outputs unloaded.
 - The thinnest met margins of M7: the slice's slow setup +0.026 ns and
   flat cycle B +0.044 ns (slow), both into ``pair_minimum`` from the
   minimum exchange, the slice's fast-corner hold +0.025 ns, and

@@ -47,6 +47,8 @@ M7    eccf9a7   sign-off (whole)  slice    +0.026  0        +0.025   0         0
 M7    eccf9a7   sign-off (whole)  top      +0.572  0        +0.100   0         0          265,354 (own cells)
 R24   db063d2   sign-off (whole)  top      +0.572  0        +0.100   n/a       0          265,354 (own cells)
 R25   db063d2   routed, GDS       top      not run not run  not run  n/a       0 (router) 265,354 (own cells)
+M8    9772f4b   sign-off (whole)  slice    +0.026  0        +0.025   0         0          291,431
+M8    9772f4b   sign-off (whole)  top      +0.572  0        +0.100   0         0          265,354 (own cells)
 ===== ========= ================= ======== ======= ======== ======== ========= ========== ===================
 
 R10's timing is the flow's at global route (slow corner), before the
@@ -82,7 +84,9 @@ R24 is metal revision 1 of the top, the change file of
 ``eco/metal_revision_1`` on R23's top (equal to M7's), ``SIGNOFF PASS``
 with ``frozen`` against it and ``equiv`` against the head's synthesis; R25
 is a trial of revision 2 on the same base, routed and compared by the
-mask list only (record R24 and R25).
+mask list only (record R24 and R25). M8 is Release 1.3's release run,
+whose base equals M7's and whose metal-revised top equals R24's (record
+M8).
 
 From R4 on the RTL is frozen (see below). R4 is ``SIGNOFF PASS``. R6's flow
 is cabebd1 with the timing round and final stage of 1d26925 (record R6).
@@ -181,6 +185,12 @@ R24   db063d2   metal revision 1 on R23's top: ``SIGNOFF PASS sgm_top: 31 passed
                 check, the strict antenna deck and the mask list pass (record R24 and R25)
 R25   db063d2   trial of metal revision 2 on R23's top: routed clean in 76 s; 7 metal layers differ from R24's
                 (record R24 and R25)
+M8    9772f4b   Release 1.3: ``make release`` from a clean clone, empty HOME, 106 min, exit 0. Both levels' rebuilt
+                databases equal M7's; ``SIGNOFF PASS sgm_slice: 30 passed`` and ``SIGNOFF PASS sgm_top: 32 passed``
+                (the metal-revised top; lock, goals, frozen and record included) in ``make signoff`` and again
+                with ``--release``; the slice's ECO proof ``SIGNOFF PASS`` (31 passed); every own check, the strict
+                antenna deck, the mask list and the views check pass; the metal-revised top equal to R24's
+                (record M8)
 ===== ========= ================================================================================================
 
 RTL freeze
@@ -217,3 +227,4 @@ Records
 * `R22 to R23, E1 and E2: spare cells and the metal-only ECO proofs <r22_r23_spares.rst>`_
 * `M7: the release run of Release 1.2 <m7_release.rst>`_
 * `R24 and R25: metal revision 1 on Release 1.2's base, and a revision 2 trial <r24_r25_metal_revision.rst>`_
+* `M8: the release run of Release 1.3 <m8_release.rst>`_
