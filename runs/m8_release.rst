@@ -73,6 +73,8 @@ spares in use at the top                        0                 21 of 548
 spares left near the AHB-Lite slave             36 gates, 6 FF    17 gates, 5 FF
 scan flip-flops (chain 5)                       12,006 (94)       12,007 (95)
 masks changed                                   n/a               Metal1 to Metal5, Via1 to Via4
+worst new path, setup slow / hold fast          n/a               +2.570 / +0.194
+run time of the change (ECO stage)              n/a               89 s (R24: 74 s)
 =============================================== ================= =================
 
 The new paths (``make metal-revision-paths``, flat) equal R24's: the
@@ -82,8 +84,8 @@ a functional path and +0.194 ns on the scan hop into the spare, both at
 the fast corner. The record of R24 and R25 gives every new path against
 Release 1.2. The H-tree's taps read 0.770 ns (slow) and 0.327 ns (fast)
 at all four slices on the metal-revised top, with a spread of 0 ps, by
-the same script as on R23's base. The run time of the change itself, the
-ECO stage on the rebuilt base, is about 75 s.
+the same script as on R23's base. The change itself, the ECO stage on
+the rebuilt base, took 89 s in M8 and 74 s in R24.
 
 The top bench
 -------------
