@@ -149,9 +149,18 @@ Second round
      - high
      - The crossing loop runs all the time, so the core side fetches the
        current settings after release, and ``pix_ready`` stays low until
-       they have arrived (``STATUS.LOADED``).
+       they have arrived (``STATUS.LOADED``). After its own reset the
+       receiving side of each crossing acknowledges the first request that
+       it sees without taking its data, so the first data that it takes
+       were loaded after the release.
      - ``rst_core`` (settings not rewritten after ``rst_n``, a pixel offered
-       in the first cycle after it).
+       in the first cycle after it), which goes on to the case
+       ``rst_core_settings`` (``PENALTY``, ``SIZE`` or ``CTRL`` written
+       while ``rst_n`` holds the core side, and ``PENALTY`` written 1 to 14
+       cycles before it). ``rst_fabric`` goes on to ``rst_fabric_status``
+       (``STATUS`` read back to back after a long ``hresetn``), and
+       ``settings_change`` to ``enable_stop`` (``ENABLE`` cleared, or
+       ``hresetn`` pulsed, at each of the last 40 cycles of a frame).
    * - R14
      - At the start of each row, lanes with ``d > x`` match against the end
        of the previous row, so a chance match gives a false low cost that

@@ -34,7 +34,7 @@ module sgm_ahb_slave
   localparam logic [1:0] STATUS = 2'd3;
   localparam logic [7:0] ID_ADDRESS = 8'h10;
   localparam logic [7:0] PART_NUMBER = 8'h51;
-  localparam logic [7:0] BASE_REVISION = 8'h12;
+  localparam logic [7:0] BASE_REVISION = 8'h14;
 
   logic        transfer;
   logic        transfer_error;
@@ -103,7 +103,7 @@ module sgm_ahb_slave
 
   // Metal revision: each bit is a kit tie cell of its own, which synthesis keeps with its AND gate, so that the
   // layout can change a bit in metal by moving that gate's input to the other constant.
-  (* keep *) sg13g2_tiehi u_metal_revision_0 (.L_HI(metal_revision[0]));
+  (* keep *) sg13g2_tielo u_metal_revision_0 (.L_LO(metal_revision[0]));
   (* keep *) sg13g2_tielo u_metal_revision_1 (.L_LO(metal_revision[1]));
   (* keep *) sg13g2_tielo u_metal_revision_2 (.L_LO(metal_revision[2]));
 

@@ -67,6 +67,7 @@ module sgm_frame_control
   logic                    busy_after;
   logic                    flushing_after;
   logic                    room;
+  logic                    enable_after;
 
   // settings arrival with clamping
   assign arrived_width = settings_data[20:11];
@@ -193,12 +194,16 @@ module sgm_frame_control
     end
   end
 
+  // pix_ready is decided on the ENABLE that the next accepted pixel snapshots: the one that settings_load writes
+  // at this edge, when it writes. LOADED is taken as it stands, which can only hold pix_ready low one cycle more.
+  assign enable_after = settings_load ? settings_data[0] : pending_enable;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pix_ready <= 1'b0;
       flush_go <= 1'b0;
     end else begin
-      pix_ready <= loaded && !flushing_after && (busy_after || pending_enable) && (room || !writes_after);
+      pix_ready <= loaded && !flushing_after && (busy_after || enable_after) && (room || !writes_after);
       flush_go <= flushing_after && room;
     end
   end

@@ -2,6 +2,9 @@
 // register and raises the request, the receiving side takes the held data when it sees the synchronized
 // request and raises the acknowledge, and the loop runs again once the acknowledge has fallen. The held
 // register has no reset and loads only when a request starts, so the receiving side never reads it changing.
+// After its own reset the receiving side acknowledges the first request that it sees without taking its data,
+// since that request may have started before or during the reset; the request after it starts only once that
+// acknowledge has been seen, so the first data taken after a reset were loaded after the reset ended.
 module sgm_handshake #(
   parameter int WIDTH = 1
 ) (
@@ -22,6 +25,7 @@ module sgm_handshake #(
   logic [1:0] start_count;
   logic       started;
   logic       request_start;
+  logic       armed;
 
   // sending side
   sgm_sync u_acknowledge_sync (
@@ -70,11 +74,15 @@ module sgm_handshake #(
   always_ff @(posedge receive_clk or negedge receive_reset_n) begin
     if (!receive_reset_n) begin
       acknowledge <= 1'b0;
+      armed <= 1'b0;
     end else begin
       acknowledge <= request_synced;
+      if (request_synced) begin
+        armed <= 1'b1;
+      end
     end
   end
 
-  assign receive_load = request_synced && !acknowledge;
+  assign receive_load = request_synced && !acknowledge && armed;
 
 endmodule

@@ -39,6 +39,7 @@ class Case:
     seed: int
     frames: list
     raced_from: int = None
+    stale: dict = field(default_factory=dict)
 
 
 # Images
@@ -223,6 +224,11 @@ RUNS = [
     Case("penalties", 1010, [Frame(32, 8, 0, 0), Frame(32, 8, 31, 31), Frame(32, 8, 20, 5)]),
     Case("sizes", 1011, [Frame(16, 4, 3, 20), Frame(8, 2, 3, 20), Frame(17, 5, 3, 20)]),
     Case("ahb", 1012, [Frame(16, 4, 3, 20)]),
+    Case("rst_core_settings", 1013,
+         [Frame(16, 4, 15, 27), Frame(21, 4, 31, 21), Frame(21, 4, 31, 21), Frame(16, 4, 31, 21), Frame(16, 4, 15, 27)],
+         stale={0: (31, 21), 4: (31, 21)}),
+    Case("rst_fabric_status", 1014, [Frame(16, 4, 4, 19) for _ in range(12)]),
+    Case("enable_stop", 1015, [Frame(16, 4, 7, 9), Frame(16, 4, 7, 9), Frame(16, 4, 7, 9), Frame(20, 4, 7, 9)]),
 ]
 
 
@@ -247,6 +253,14 @@ def generate(case):
         expected += model.frame_disparities(frame.width, frame.height, frame.p1, frame.p2, pairs)
         streams.append(words)
         settings += [size_word(frame.width, frame.height), penalty_word(frame.p1, frame.p2), len(words)]
+
+    # a frame taken with the settings that a reset should have replaced must show it
+    for index, (p1, p2) in case.stale.items():
+        frame = case.frames[index]
+        size = model.clamp_size(frame.width, frame.height)
+        own = model.stream_disparities(streams[index], *size, frame.p1, frame.p2)
+        stale = model.stream_disparities(streams[index], *size, p1, p2)
+        assert stale != own, f"{case.name}: frame {index} hides the stale P1 {p1}, P2 {p2}"
 
     notes = []
     for index, frame in enumerate(case.frames):
