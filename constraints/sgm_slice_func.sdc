@@ -45,9 +45,12 @@ set_input_delay {*}$outside -min 0.0 [get_ports min_in_left*]
 set_input_delay {*}$outside -max 2.0 [get_ports {cen_* cfg_* rst_n}]
 set_input_delay {*}$outside -min 0.0 [get_ports {cen_* cfg_* rst_n}]
 
-# vertical paths: offsets to the neighbours, minima through the top
-set_input_delay {*}$outside -max 2.0 [get_ports {nbr_lo_in_offset* nbr_hi_in_offset* min_in_up*}]
-set_input_delay {*}$outside -min 0.0 [get_ports {nbr_lo_in_offset* nbr_hi_in_offset* min_in_up*}]
+# vertical paths: offsets straight from the neighbour slice, minima through the top's register. An offset leaves
+# one slice and enters the next in the same cycle, so each side keeps 3.7 ns and the wire between them 2.3 ns.
+set_input_delay {*}$outside -max 6.0 [get_ports {nbr_lo_in_offset* nbr_hi_in_offset*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {nbr_lo_in_offset* nbr_hi_in_offset*}]
+set_input_delay {*}$outside -max 2.0 [get_ports min_in_up*]
+set_input_delay {*}$outside -min 0.0 [get_ports min_in_up*]
 set_output_delay {*}$outside -max 6.0 [get_ports {nbr_lo_out_offset* nbr_hi_out_offset* min_out_up*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {nbr_lo_out_offset* nbr_hi_out_offset* min_out_up*}]
 

@@ -46,7 +46,7 @@ load_ff = 20
 [[timing.port]]
 name = "nbr_*_offset"
 modes = ["func"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
