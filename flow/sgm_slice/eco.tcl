@@ -131,18 +131,30 @@ global_connect
 global_route -end_incremental
 puts "eco: [llength $resized] cell(s) resized, [dict size $touched] net(s) routed again"
 
-if {[llength $resized] || [llength $diodes] || [llength $own_cells]} {
+proc eco_route {label} {
   utl::teeStringBegin
-  detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -droute_end_iter 20 -verbose 1
+  detailed_route -output_drc $::report_dir/$label.drc.rpt -droute_end_iter 20 -verbose 1
   set log [utl::teeStringEnd]
   set markers -1
   foreach {line count} [regexp -all -inline -line {Number of violations = (\d+)} $log] {
     set markers $count
   }
-  puts "detailed route markers (5_3_eco): $markers"
+  puts "detailed route markers ($label): $markers"
   if {$markers != 0} {
-    utl::error FLW 74 "the ECO's route left $markers marker(s), see $report_dir/5_3_eco.drc.rpt"
+    utl::error FLW 74 "the ECO's route left $markers marker(s), see $::report_dir/$label.drc.rpt"
   }
+}
+if {[llength $resized] || [llength $diodes] || [llength $own_cells]} {
+  eco_route 5_3_eco
+}
+
+# The router also rewires neighbours of the touched nets, which can break the antenna rule on a net that passed
+# before, so the routing stage's antenna rounds follow.
+set round 0
+while {[check_antennas -report_file $report_dir/5_3_eco.antenna_$round.rpt] && $round < 3} {
+  incr round
+  repair_antennas sg13g2_antennanp -iterations 1
+  eco_route 5_3_eco_antenna_$round
 }
 if {[check_antennas -report_file $report_dir/5_3_eco.antenna.rpt]} {
   utl::error FLW 75 "the ECO's route breaks an antenna rule, see $report_dir/5_3_eco.antenna.rpt"
