@@ -2,8 +2,6 @@
 
 FLOORPLAN_STAGE ?= 3_1_global_place
 FLOORPLAN_LEVELS := sgm_slice sgm_top
-# the top's database at that stage, or the metal-revised top's
-FLOORPLAN_TOP_DB ?= build/sgm_top/$(FLOORPLAN_STAGE).odb
 
 .PHONY: floorplan-check floorplan-check-faults
 
@@ -12,9 +10,7 @@ floorplan-check:
 	@mkdir -p build/check
 	@status=0; \
 	for level in $(FLOORPLAN_LEVELS); do \
-	  database=build/$$level/$(FLOORPLAN_STAGE).odb; \
-	  if [ $$level = sgm_top ]; then database=$(FLOORPLAN_TOP_DB); fi; \
-	  CHECK_LEVEL=$$level CHECK_DB=$$database \
+	  CHECK_LEVEL=$$level CHECK_DB=build/$$level/$(FLOORPLAN_STAGE).odb \
 	    openroad -no_init -exit scripts/check_floorplan.tcl > build/check/$$level.log 2>&1 || status=1; \
 	  grep -E '^(floorplan check|PASS|FAIL|OPEN|Error)' build/check/$$level.log; \
 	done; \

@@ -295,6 +295,7 @@ set worst_loads 0
 set direct 0
 set constant_loads 0
 set spare_loads 0
+set revision_ties 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -314,6 +315,12 @@ foreach inst [$block getInsts] {
   set tie_area [expr {$tie_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   set net [[$inst findITerm [expr {$name eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+
+  # The ID register's metal revision bits keep a tie each on their own gate (plan, Metal revisions).
+  if {[regexp {(^|[./\\])u_metal_revision_[0-9]+$} [$inst getName]] && [llength [net_load_pins $net]] == 1} {
+    incr revision_ties
     continue
   }
   set pins [net_load_pins $net]
@@ -343,6 +350,7 @@ foreach inst [$block getInsts] {
 }
 result tie_loads [expr {$ties > 0 && $worst_loads <= $tie_max_loads}] $worst_loads $tie_max_loads
 result tie_direct_inputs [expr {$direct == 0}] $direct 0
+puts "NOTE metal_revision_ties $revision_ties (each on the one gate of its ID bit)"
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {

@@ -18,10 +18,13 @@ four-state-check:
 	FOUR_STATE_NETLIST=$(FOUR_STATE_NETLIST) FOUR_STATE_SLICE_NETLIST=$(FOUR_STATE_SLICE_NETLIST) \
 	  scripts/four_state/run.sh
 
-# Each check must fail on its bad input and pass the good one.
+# Each check must fail on its bad input and pass the good one. The checks of Release 1.3's metal revision run at
+# that release's commit, not on this base.
+METAL_REVISION_FAULTS := tests/faults/own_release_1_2.sh tests/faults/own_mask_list.sh
+
 own-check-faults:
 	@status=0; \
-	for fault in tests/faults/own_*.sh; do \
+	for fault in $(filter-out $(METAL_REVISION_FAULTS),$(wildcard tests/faults/own_*.sh)); do \
 	  SCAN_SLICE_NETLIST=$(SCAN_SLICE_NETLIST) $$fault || status=1; \
 	done; \
 	exit $$status

@@ -3,7 +3,7 @@
 SPARE_RUN      ?= new
 SPARE_REACH    ?= 150
 SPARE_SLICE_DB ?= $(SLICE)/6_final.odb
-SPARE_TOP_DB   ?= $(TOP_FINAL)/6_final.odb
+SPARE_TOP_DB   ?= $(TOP)/6_final.odb
 SPARE_DIR      ?= build/spare_table
 
 .PHONY: spare-table spare-table-fault

@@ -32,7 +32,7 @@ else
 FLAT_SLICE   := $(SIGNOFF_RUNS)/sgm_slice
 FLAT_TOP     := $(SIGNOFF_RUNS)/sgm_top
 HOLD_SLICE   := build/sgm_slice/6_final.odb
-HOLD_TOP     := $(TOP_FINAL)/6_final.odb
+HOLD_TOP     := build/sgm_top/6_final.odb
 IR_SLICE     := $(SIGNOFF_RUNS)/sgm_slice/report.json
 IR_TOP       := $(SIGNOFF_RUNS)/sgm_top/report.json
 FLAT_INPUTS  :=
@@ -40,7 +40,7 @@ IR_INPUTS    :=
 OWN_RESULTS  := $(OWN_DIR)/signoff
 endif
 
-.PHONY: flat-timing flat-sessions clock-targets hold-area ir-sum metal-revision-paths target-checks target-check-faults
+.PHONY: flat-timing flat-sessions clock-targets hold-area ir-sum target-checks target-check-faults
 
 # $(call sta_sessions,SCRIPT,FOLDER,MODE:CORNER ...): one sta session each, side by side, then their items.
 # A session that stops without a FAIL line of its own gets one here.
@@ -97,11 +97,7 @@ hold-area:
 ir-sum: $(IR_INPUTS)
 	python3 scripts/ir_sum.py --level sgm_slice=$(IR_SLICE) --level sgm_top=$(IR_TOP)
 
-# the paths of the top's metal revision, flat, setup at the slow corner and hold at the fast one
-metal-revision-paths: $(FLAT_INPUTS)
-	$(call sta_sessions,scripts/metal_revision_paths.tcl,$(OWN_RESULTS)/metal_revision,$(FLAT_SESSIONS))
-
-target-checks: flat-timing clock-targets hold-area ir-sum metal-revision-paths
+target-checks: flat-timing clock-targets hold-area ir-sum
 
 # views and IR estimates of stage databases
 $(FLAT_SLICE)/layout/final.v: $(OWN_SLICE_DB) scripts/level_views.tcl

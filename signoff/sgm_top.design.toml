@@ -71,9 +71,9 @@ load_ff = 20
 # Bits that the register map and the disparity format leave at 0
 [[allow]]
 what = "constant_output"
-names = ["ahb_hrdata[14]", "ahb_hrdata[15]", "disp_data[9]", "disp_data[10]", "disp_data[11]", "disp_data[12]",
-         "disp_data[13]", "disp_data[14]", "disp_data[15]"]
-reason = "bits 14 and 15 are only the metal revision's, 0 on this die, and disparities of 32 candidates in 1/16 pixel fit in bits 8 to 0"
+names = ["ahb_hrdata[13]", "ahb_hrdata[14]", "ahb_hrdata[15]", "disp_data[9]", "disp_data[10]", "disp_data[11]",
+         "disp_data[12]", "disp_data[13]", "disp_data[14]", "disp_data[15]"]
+reason = "bits 13 to 15 are only the metal revision's, 0 on this die, and disparities of 32 candidates in 1/16 pixel fit in bits 8 to 0"
 
 # Write data bits that no register field takes, and the transfer type's low bit
 [[allow]]

@@ -159,7 +159,12 @@ proc place_new_cell {master_name name x y} {
 # Synthesis gives each constant input a tie of its own. After global placement the inputs of each value are cut
 # into clusters, each driven by an inverter at the centre of the cluster's former ties; the inverters are cut into
 # clusters in turn, each driven by a tie of the other value at their centre. The detailed placer legalizes both.
-# Ties that drive a port stay as they are.
+# Ties that drive a port stay as they are, and so do the metal revision's ties of the ID register (plan, Metal
+# revisions), each on its own gate, so that a later revision can move that gate's input to the other constant.
+proc is_metal_revision_tie {inst} {
+  return [regexp {(^|[./\\])u_metal_revision_[0-9]+$} [$inst getName]]
+}
+
 proc share_tie_cells {label} {
   set block [ord::get_db_block]
 
@@ -167,12 +172,17 @@ proc share_tie_cells {label} {
   set loads [dict create 1 {} 0 {}]
   set former {}
   set kept_apart 0
+  set kept_revision 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![is_tie_master $master]} {
       continue
     }
     set net [output_net $inst]
+    if {[is_metal_revision_tie $inst]} {
+      incr kept_revision
+      continue
+    }
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
       incr kept_apart
       continue
@@ -273,9 +283,10 @@ proc share_tie_cells {label} {
   }
   global_connect
 
-  puts $file [format "%-28s %8d" "ties before" [expr {[llength $former] + $kept_apart}]]
+  puts $file [format "%-28s %8d" "ties before" [expr {[llength $former] + $kept_apart + $kept_revision}]]
   puts $file [format "%-28s %8d" "ties driving a port, kept" $kept_apart]
-  puts $file [format "%-28s %8d" "ties after" [expr {$ties + $kept_apart}]]
+  puts $file [format "%-28s %8d" "metal revision ties, kept" $kept_revision]
+  puts $file [format "%-28s %8d" "ties after" [expr {$ties + $kept_apart + $kept_revision}]]
   puts $file "inverters: $sizes"
   close $file
   puts [exec cat $::report_dir/$label.ties.rpt]

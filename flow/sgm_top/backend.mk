@@ -36,15 +36,6 @@ top-htree-report: $(TOP)/$(HTREE_STAGE).odb
 	$(FLOW_ENV) BUILD_DIR=$(TOP) HTREE_STAGE=$(HTREE_STAGE) \
 	  openroad -threads $(THREADS) -no_init -exit -log $(TOP)/logs/htree_report.log scripts/htree_report.tcl
 
-# The same on the metal-revised top, routed and extracted, with the top's copies of the slice views
-top-final-htree-report: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/sgm_slice_slow.lib $(TOP_FINAL)/sgm_slice_fast.lib
-	$(FLOW_ENV) BUILD_DIR=$(TOP_FINAL) HTREE_STAGE=6_final \
-	  openroad -threads $(THREADS) -no_init -exit -log $(TOP_FINAL)/logs/htree_report.log scripts/htree_report.tcl
-
-$(TOP_FINAL)/sgm_slice_%.lib: $(TOP)/sgm_slice_%.lib
-	@mkdir -p $(dir $@)
-	cp $< $@
-
 top-global-route: $(TOP)/5_1_global_route.odb
 $(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb $(FLOW_DIR)/sgm_top/global_route.tcl $(TOP_BACKEND)
 	$(call stage,sgm_top,global_route,5_1_global_route)
@@ -74,10 +65,9 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/sgm_top.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/6_final_gds.log 2>&1
 
-# Hand-off views of the top of this release, the metal-revised top: abstract, netlist, both modes' SDCs, and for
-# each corner its parasitics and Liberty model, each corner in a session of its own, on the slice's views at the
-# same corner.
-TOP_VIEWS_DIR    := $(TOP_FINAL)/views
+# Hand-off views of the top: abstract, netlist, both modes' SDCs, and for each corner its parasitics and Liberty
+# model, each corner in a session of its own, on the slice's views at the same corner.
+TOP_VIEWS_DIR    := $(TOP)/views
 TOP_CORNER_VIEWS  = $(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/sgm_top_$(corner).lib)
 .PHONY: top-views
 top-views: $(TOP_VIEWS_DIR)/sgm_top.lef $(TOP_CORNER_VIEWS) $(TOP_VIEWS_DIR)/sgm_top_func.sdc \
@@ -85,12 +75,9 @@ top-views: $(TOP_VIEWS_DIR)/sgm_top.lef $(TOP_CORNER_VIEWS) $(TOP_VIEWS_DIR)/sgm
 $(TOP_VIEWS_DIR)/sgm_top_func.sdc $(TOP_VIEWS_DIR)/sgm_top_shift.sdc: $(TOP_VIEWS_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(TOP_VIEWS_DIR)
 	cp $< $@
-$(TOP_VIEWS_DIR)/sgm_top.lef: $(TOP_FINAL)/6_final.odb $(FLOW_DIR)/sgm_top/view_abstract.tcl $(TOP_SETUP)
-	$(FLOW_ENV) BUILD_DIR=$(TOP_FINAL) \
-	  openroad -threads $(THREADS) -no_init -exit -log $(TOP_FINAL)/logs/view_abstract.log \
-	  $(FLOW_DIR)/sgm_top/view_abstract.tcl
-$(TOP_CORNER_VIEWS): $(TOP_VIEWS_DIR)/sgm_top_%.lib: $(TOP_FINAL)/6_final.odb $(SLICE_VIEWS)/sgm_slice_%.lib \
+$(TOP_VIEWS_DIR)/sgm_top.lef: $(TOP)/6_final.odb $(FLOW_DIR)/sgm_top/view_abstract.tcl $(TOP_SETUP)
+	$(call stage,sgm_top,view_abstract,view_abstract)
+$(TOP_CORNER_VIEWS): $(TOP_VIEWS_DIR)/sgm_top_%.lib: $(TOP)/6_final.odb $(SLICE_VIEWS)/sgm_slice_%.lib \
                      $(FLOW_DIR)/sgm_top/view_timing.tcl $(FLOW_DIR)/lib/backend.tcl $(TOP_SETUP)
-	$(FLOW_ENV) BUILD_DIR=$(TOP_FINAL) CORNER=$* \
-	  openroad -threads $(THREADS) -no_init -exit -log $(TOP_FINAL)/logs/view_timing_$*.log \
-	  $(FLOW_DIR)/sgm_top/view_timing.tcl
+	$(FLOW_ENV) BUILD_DIR=$(TOP) CORNER=$* \
+	  openroad -threads $(THREADS) -no_init -exit -log $(TOP)/logs/view_timing_$*.log $(FLOW_DIR)/sgm_top/view_timing.tcl
