@@ -316,3 +316,37 @@ proc give_own_constant {iterm halo index} {
   puts [format "eco: own constant for %s/%s (was on %s)" [$inst getName] [[$iterm getMTerm] getName] [$old getName]]
   return [list [list $tie $inverter] [list $old $tie_out $inverter_out]]
 }
+
+# The endpoints under a hold margin at one corner, as {net x y}: a buffer on the last net of each worst path that
+# has a single load, halfway between its driver and that load, in um, so that it delays that path alone. A path
+# with no such net stops the stage.
+proc hold_buffer_nets {corner margin} {
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 1000 \
+                      -endpoint_path_count 1] {
+    set chosen ""
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [llength [net_loads $net]] == 1} {
+        set chosen $iterm
+      }
+    }
+    set endpoint [get_full_name [[$path_end path] pin]]
+    if {$chosen eq ""} {
+      utl::error FLW 86 "hold at $endpoint: no net of a single load on its path to buffer"
+    }
+    set net [$chosen getNet]
+    lassign [$chosen getAvgXY] ok driver_x driver_y
+    lassign [[lindex [net_loads $net] 0] getAvgXY] ok load_x load_y
+    set x [expr {($driver_x + $load_x) / 2}]
+    set y [expr {($driver_y + $load_y) / 2}]
+    dict set found [$net getName] [list [microns $x] [microns $y]]
+    puts [format "eco: hold %.4f ns at %s, buffer on %s at %.1f %.1f" [get_property $path_end slack] $endpoint \
+      [$net getName] [microns $x] [microns $y]]
+  }
+  return $found
+}

@@ -29,8 +29,14 @@ close $file
 
 # A gate with no larger size gets a buffer on its net (R22: an o21ai_1 with 450 um to its register, 2.51 ns of
 # slew against 2.5074 ns).
+set buffers [buffered_violator_nets $violators]
+
+# Hold was repaired at global routing with 0.1 ns to spare, and the routed wires took more than that from one SRAM
+# address input (R26: -0.002 ns at B_ADDR[4] of g_memory[1] at the fast corner). Each endpoint under 0.02 ns there
+# gets a buffer on the last single-load net of its path.
+set buffers [dict merge $buffers [hold_buffer_nets fast 0.02]]
 set file [open $report_dir/5_3_eco.buffers w]
-dict for {name place} [buffered_violator_nets $violators] {
+dict for {name place} $buffers {
   puts $file "$name $place"
 }
 close $file
