@@ -336,13 +336,15 @@ proc report_tie_nets {label {routed 0}} {
   }
   set routed_length [dict create]
   if {$routed} {
-    set names [lmap pair $pairs {expr {[lindex $pair 1] eq "NULL" ? [continue] : [[lindex $pair 1] getName]}}]
+    # The tool's net lookup takes a bus bit's name without the database's escapes (u_ahb_slave.metal_revision[0]).
+    set names [lmap pair $pairs {expr {[lindex $pair 1] eq "NULL" ? [continue] : [string map {\\ {}} [[lindex $pair 1] getName]]}}]
     set lengths $::report_dir/$label.constant_lengths.csv
     report_wire_length -net $names -detailed_route -file $lengths
     set file [open $lengths]
     foreach line [lrange [split [read $file] "\n"] 1 end] {
-      if {[llength $line] >= 3} {
-        dict set routed_length [lindex $line 1] [lindex $line 2]
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields] >= 3} {
+        dict set routed_length [lindex $fields 1] [lindex $fields 2]
       }
     }
     close $file
