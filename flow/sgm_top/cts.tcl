@@ -148,6 +148,50 @@ foreach {clock_a clock_b} $sram_pins {
   puts "[[$clock_a getInst] getName]: clock pins on [$net getName]"
 }
 
+# spare flip-flops on branch nets
+# The tree builder can hang a spare flip-flop on a net that also drives tree buffers, far from them (R26: at the
+# end of a 1,350 um branch net, 190 ps of clock slew at the typical corner against sign-off's 150 ps). Each such
+# spare moves to the leaf net of the register tree nearest to the registers' mean arrival within reach, as the
+# SRAMs do. The functional registers stay where the tree builder put them.
+estimate_parasitics -placement
+set tree [register_tree $regs_root]
+set leaves [dict create]
+set moves {}
+dict for {net entry} $tree {
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^sg13g2_buf_} [$master getName]]} {
+      incr buffers
+    } elseif {[is_spare [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {!$buffers} {
+    dict set leaves $net $entry
+  } else {
+    lappend moves {*}$registers
+  }
+}
+foreach clock_pin $moves {
+  lassign [$clock_pin getAvgXY] ok x y
+  set net [closest_tree_net $leaves [list $x $y] $register_mean 1]
+  set inst [$clock_pin getInst]
+  puts "[$inst getName]: clock pin from branch net [[$clock_pin getNet] getName] to [$net getName]"
+  # a spare flip-flop is dont_touch from hold_spare_flops on
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $clock_pin disconnect
+  $clock_pin connect $net
+  $inst setDoNotTouch $kept
+  dict set leaves $net [lreplace [dict get $leaves $net] 1 1 [expr {[lindex [dict get $leaves $net] 1] + 1}]]
+}
+puts "spare flip-flops on branch nets: [llength $moves] moved to leaf nets"
+
 # latency match
 estimate_parasitics -placement
 match_branch_latency {estimate_parasitics -placement}
