@@ -419,7 +419,10 @@ requirements before the layout work, by working these cases: a write to
 0x13 and 0x14, IDLE and BUSY at 0x10, ``hresetn`` in the middle of an ID
 read, scan shift through the chain that the used spare joins, and a later
 metal revision that flips one bit. The first four came out defined and
-correct; the rest gave findings below.
+correct; the rest gave findings below. These rows cover Release 1.3, metal
+revision 1 on the base layers of Release 1.2. The make targets and checks
+that they name run at that release's commit (README, Status), not on the
+full-layer base of Release 1.4.
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,8 @@ Port           Dir   Width  Budget         Description
 ============== ===== ====== ============== ==============================================
 
 A transfer takes place on a rising edge of ``clk`` with valid and ready both
-high. Budgets count from the mean clock arrival at the registers, with
+high. The source may change ``pix_valid`` and ``pix_data`` in any cycle. Once
+``disp_valid`` is high, it and ``disp_data`` hold until the transfer. Budgets count from the mean clock arrival at the registers, with
 minimum delays of 0 and a driver of ``sg13g2_buf_4`` and a load of 20 fF on
 every port. ``pix_data`` goes straight into a register, ``pix_valid`` and
 ``disp_ready`` meet the registered handshake state in the acceptance logic,
@@ -96,7 +97,10 @@ Disparity output
 Exactly one disparity leaves for every accepted pixel, in the order of the
 pixels. The disparity of a frame's last pixel leaves during or after that
 frame's flush. ``disp_valid`` may fall between disparities, and the sink may
-hold ``disp_ready`` low for any time. Nothing is lost or reordered.
+hold ``disp_ready`` low for any time. Nothing is lost or reordered. With
+``disp_ready`` high, the disparity that a slot writes (plan, *Frame timing*)
+is transferred on the 22nd ``clk`` edge after the edge that accepted the
+slot, and later only while older disparities wait.
 
 ``disp_data[8:0]`` holds the disparity in units of 1/16 pixel, from 0 to
 ``16 x (4 x LANES - 1)`` (496 with ``LANES`` = 8). ``disp_data[15:9]`` is 0.
@@ -110,18 +114,23 @@ Reset       Effect
 =========== ===========================================================================================
 ``rst_n``   Every register on ``clk`` returns to its reset state: a frame in progress is abandoned,
             the output FIFO is emptied (undelivered disparities are lost), ``pix_ready`` and
-            ``disp_valid`` are low, the settings copies on the core side are cleared and
-            ``STATUS.LOADED`` and ``STATUS.FRAMES`` read 0 once the status crossing has run.
-            The register block keeps its contents. After release the core side fetches the
-            current settings from the register block and raises ``pix_ready`` only when they
-            have arrived. The next accepted pixel is the first pixel of a new frame (pair 0).
+            ``disp_valid`` are low, and the settings copies on the core side are cleared. The
+            register block keeps its contents. After release the core side fetches the current
+            settings from the register block and raises ``pix_ready`` only when they have
+            arrived, within 40 ``clk`` cycles of the release. The next accepted pixel is the
+            first pixel of a new frame (pair 0). While ``rst_n`` is low ``STATUS`` keeps its
+            last copy. The first copy after the release has ``BUSY`` and ``FRAMES`` 0, and
+            ``LOADED`` 1 only if the settings have already arrived.
 ``hresetn`` The register block returns to its reset values and the slave ignores the bus while
             ``hresetn`` is low, with ``ahb_hreadyout`` high, ``ahb_hresp`` low and ``ahb_hrdata``
             0. A read whose data phase sees ``hresetn`` fall returns 0 from then on. A transfer in
-            the first cycle after release is served normally. The core side is not reset: a
+            the first cycle after release is served normally. ``STATUS`` reads 0 until a copy
+            taken after the release arrives, within 40 ``clk`` cycles. The core side is not
+            reset. While ``hresetn`` is low it keeps its settings and may start frames, and a
             frame in progress completes with the settings it started with. The reset values
-            reach the core side through the crossing like any write, so ``CTRL.ENABLE`` = 0
-            stops the engine at the end of the current frame.
+            reach the core side through the crossing like any write, within 40 ``clk`` cycles
+            of the release, so ``CTRL.ENABLE`` = 0 stops the engine at the end of the frame in
+            progress when they arrive.
 =========== ===========================================================================================
 
 No setting ever takes a value that was not written or a reset value, even
@@ -148,10 +157,10 @@ Offset Name       Access Field       Reset      Description
                          [31:16]     0          frames completed since the core reset, modulo 65536
                          FRAMES
 0x10   ID         RO     [12:0]      fixed      reserved, reads 0
-                         [15:13]     fixed      metal revision of the die, 1 on this die
+                         [15:13]     fixed      metal revision of the die, 0 on this die
                          METAL
-                         [23:16]     fixed      base layers of the die, 0x12 on this die (those of
-                         BASE                   Release 1.2)
+                         [23:16]     fixed      base layers of the die, 0x14 on this die (those of
+                         BASE                   Release 1.4)
                          [31:24]     fixed      part number of the engine, 0x51
                          PART
 ====== ========== ====== =========== ========== =========================================================
@@ -160,13 +169,14 @@ The core side clamps ``WIDTH`` to 16 to 512 and ``HEIGHT`` to 4 to 1023.
 ``SIZE`` reads back the value written, not the clamped one.
 
 ``ID`` tells the revisions of the die apart. Its value is fixed in the
-layout and has no reset: every read returns 0x5112_2000 on this die, which
-is metal revision 1 on the base layers of Release 1.2 (part 0x51, base
-layers 0x12, metal revision 1). ``BASE`` gives the release whose base layers
-the die carries, as two hex digits (0x12 for 1.2). A later metal revision on
+layout and has no reset: every read returns 0x5114_0000 on this die, the
+base layers of Release 1.4 with no metal revision (part 0x51, base layers
+0x14, metal revision 0). ``BASE`` gives the release whose base layers the
+die carries, as two hex digits (0x14 for 1.4). A later metal revision on
 the same base changes only ``METAL``, and a new set of base layers changes
-``BASE`` and starts ``METAL`` again. Dies built as Releases 1.0 to 1.2 have
-no ``ID``, and a read of 0x10 there gets ERROR.
+``BASE`` and starts ``METAL`` again at 0. The die of Release 1.3, metal
+revision 1 on the base layers of Release 1.2, reads 0x5112_2000. Dies built
+as Releases 1.0 to 1.2 have no ``ID``, and a read of 0x10 there gets ERROR.
 
 Write timing
 ~~~~~~~~~~~~
@@ -179,8 +189,8 @@ All settings of a frame are taken together when its first pixel is accepted
 and stay fixed for the whole frame, its flush included, whatever is written
 meanwhile.
 
-``STATUS`` reads a copy of the core side's state that is at most 40 ``clk``
-cycles old. ``FRAMES`` counts a frame when its flush ends.
+Outside the resets (see Resets), ``STATUS`` reads a copy of the core side's
+state that is at most 40 ``clk`` cycles old. ``FRAMES`` counts a frame when its flush ends.
 
 Responses
 ~~~~~~~~~
@@ -196,6 +206,8 @@ nothing when
 
 ``ahb_hrdata`` is 0 in every data phase but that of an OKAY read, so a read
 that gets ERROR, a write, and IDLE and BUSY transfers all see 0 there.
+Outside its own data phases the slave drives ``ahb_hreadyout`` high,
+``ahb_hresp`` low and ``ahb_hrdata`` 0.
 
 Where requests meet
 -------------------
@@ -235,6 +247,9 @@ wide; the top drives the neighbour inputs at the ends of the disparity range
 with all ones (63), which no lane selects. ``min_out_left`` leaves 5.5 ns
 for the top's compare and wires, and the slice keeps the remaining 4.2 ns
 of the cycle (after 0.3 ns of uncertainty) for its own part of cycle A.
+An offset word leaves one slice and enters the next in the same cycle, so
+the sending and the receiving slice keep 3.7 ns each and the wire between
+them has 2.3 ns.
 
 ====================== ===== ========== ====== ============ ==========================================================
 Port                   Dir   Width      Cycle  Budget       Description
@@ -260,9 +275,9 @@ Port                   Dir   Width      Cycle  Budget       Description
 ``nbr_hi_out_left``    out   6          c+1    8.0 out      left path cost of lane ``LANES - 1``, for the slice above
 ``nbr_hi_in_left``     in    6          c+1    3.0 in       left path cost of the lane above lane ``LANES - 1``
 ``nbr_lo_out_offset``  out   15         c+4    6.0 out      lane 0's offsets (up-left, up, up-right)
-``nbr_lo_in_offset``   in    15         c+4    2.0 in       offsets of the lane below lane 0
+``nbr_lo_in_offset``   in    15         c+4    6.0 in       offsets of the lane below lane 0
 ``nbr_hi_out_offset``  out   15         c+4    6.0 out      offsets of lane ``LANES - 1``
-``nbr_hi_in_offset``   in    15         c+4    2.0 in       offsets of the lane above lane ``LANES - 1``
+``nbr_hi_in_offset``   in    15         c+4    6.0 in       offsets of the lane above lane ``LANES - 1``
 ``min_out_up_left``    out   6          c+7    6.0 out      up-left path minimum over the slice's lanes
 ``min_out_up``         out   6          c+7    6.0 out      up path minimum over the slice's lanes
 ``min_out_up_right``   out   6          c+7    6.0 out      up-right path minimum over the slice's lanes

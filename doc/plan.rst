@@ -141,6 +141,14 @@ a sink that holds ``disp_ready`` low stops the flush as well. ``DEPTH`` is
 ``DEPTH + 2`` = 23 entries, so with ``disp_ready`` high the count never
 reaches its limit and the engine takes one pixel per cycle.
 
+Besides the count, ``pix_ready`` needs ``LOADED``, no flush in the next
+cycle and either a frame in progress or ``ENABLE``. Each term is taken as it
+will stand after the edge, since the next accepted pixel snapshots the
+settings that the edge leaves in the pending copy. In an edge where the
+crossing writes the pending copy, ``ENABLE`` is therefore the value that it
+writes. ``LOADED`` is the one term taken as it stood before the edge, which
+can only hold ``pix_ready`` low one cycle longer.
+
 Frame start and settings
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -175,15 +183,30 @@ register has no reset and loads only when a request starts, so it is stable
 whenever the ``clk`` side reads it, whichever side is reset meanwhile.
 After its own reset the sending side waits four cycles before the first
 request, so that a short reset pulse on one side cannot reload the held
-register while the other side is still reading it. A round trip takes
-about 12 cycles of each clock, so a write arrives within
-two round trips, under 40 ``clk`` cycles. The status (``BUSY``, ``LOADED``,
-``FRAMES``) crosses back the same way.
+register while the other side is still reading it.
 
-A core reset clears the pending copy and ``LOADED``. The loop delivers the
-register block's current settings within one round trip after release, and
-``pix_ready`` stays low until then. A fabric reset restarts the loop, which
-then delivers the reset values.
+A request can stay open across a reset of the receiving side, or open while
+that side is held in reset, and its held data then date from before the
+reset or from its start. After its own reset the receiving side therefore
+acknowledges the first request that it sees without taking its data. The
+next request starts only after that acknowledge has been seen, so the first
+data taken after a reset of the receiving side were loaded after the
+release.
+
+Each phase of the loop passes a two-flop synchronizer and a register of the
+other side, so at 100 and 80 MHz a round trip takes 100 to 112 ns, about
+ten ``clk`` cycles. A write waits at most for the round trip in progress
+and reaches the core side within 15 ``clk`` cycles. The status (``BUSY``,
+``LOADED``, ``FRAMES``) crosses back the same way, with the slave as the
+receiving side.
+
+A core reset clears the pending copy and ``LOADED``. After the release the
+loop skips the request in flight and delivers the register block's current
+settings with the next one, 13 to 16 ``clk`` cycles after the core side
+leaves reset, and ``pix_ready`` stays low until then. A fabric reset
+restarts the loop, which then delivers the reset values, and the slave's
+``STATUS`` copy reads 0 until a status request started after the release
+has arrived.
 
 Resets
 ~~~~~~
@@ -792,201 +815,83 @@ A slice variant is signed off at the
 slice's level; the die with it would need the top's layout merged with
 the variant's GDS and timed flat again, which the proof does not do.
 
-The slice's change is proven on the Release 1.2 database with a pair of
-spare inverters put into a two-pin net that ends on a register's data
-input, with more than 2 ns of setup slack at the slow corner, and whose
-register lies within 25 um of the cluster that the change file names.
-``make signoff`` builds that variant and signs it off. The top's proof of
-Release 1.2 has given way to metal revision 1, which changes the
-function.
+The slice's change is proven on the routed slice with a pair of spare
+inverters put into a two-pin net that ends on a register's data input,
+with more than 2 ns of setup slack at the slow corner, and whose register
+lies within 25 um of the cluster that the change file names. ``make
+signoff`` builds that variant and signs it off. The top has no proof of
+its own on this die. Release 1.3's metal revision used the stage on the
+top of Release 1.2.
 
 Metal revisions
 ---------------
 
-Release 1.3 adds the ``ID`` register (interface, Register map) to the
-AHB-Lite slave and builds it on the base layers of Release 1.2, by
-changing metal and via masks only. It is metal revision 1 of that base.
-The RTL carries the register, and the layout takes it from spare cells
-through the ECO stage (Spare cells, ECO stage). The slice does not
-change.
+The die of Release 1.4 is a full-layer build of the RTL, on base layers of
+its own (``ID`` 0x5114_0000: base layers 0x14, metal revision 0). The
+spare cells and the ECO stage let a later change of this die be made in
+metal, as Release 1.3 was on the base layers of Release 1.2.
 
-Base and reference
-~~~~~~~~~~~~~~~~~~
+Full-layer build
+~~~~~~~~~~~~~~~~
 
-The RTL change is kept in ``eco/metal_revision_1/`` as a patch of
-``rtl/sgm_ahb_slave.sv`` against Release 1.2, beside the change file.
-``make signoff`` applies the patch in reverse to a copy of the head's
-file, checks the copy against the SHA-256 of Release 1.2's file, and
-rebuilds the slice and the top with Release 1.2's flow from it. The
-routed databases of both levels must then equal those of Release 1.2's
-release run M7, whose SHA-256 sums are kept in
-``eco/metal_revision_1/release_1_2.sha256``. The change file goes through
-the ECO stage on the rebuilt top.
+Release 1.4 mends the settings and status crossings after a reset of the
+receiving side (Settings crossing), takes ``pix_ready``'s ``ENABLE`` term
+from the value that the crossing writes in the same edge (Output credit),
+and gives the slice's offset ports budgets that fit one cycle between two
+slices (interface, Slice ports). A metal revision of Release 1.2's base
+does not suit that change, for three reasons:
 
-The base is not signed off again: it is Release 1.2, signed off in M7,
-and the head's RTL and testbench now describe the revised die. The top's
-sign-off of record (``signoff/sgm_top.toml``) judges the metal-revised
-top: ``equiv`` against the synthesis of the head's RTL, ``rtl`` against
-the head's RTL, and ``frozen`` against the rebuilt base, with the base
-layers, pins, outline and the power grid's masks held and no cell added,
-removed, resized or moved. The full-layer build of the head's RTL is not
-part of this release.
+- The offset budgets change the slice's functional constraints. Release
+  1.2's base can be rebuilt, and checked against its release run, only
+  with its own constraints, so the slice would keep a layout made for the
+  old budgets.
+- Each crossing needs a flip-flop on its receiving clock and a gate on its
+  load term, and ``pix_ready`` needs a multiplexer. The status crossing's
+  receiving side is the AHB-Lite slave, which has 17 spare gates and five
+  ``hclk`` spare flip-flops left within reach after revision 1, below the
+  30 and 4 that a unit is planned to keep.
+- The ECO stage routes every touched net again, and a trial of a second
+  revision with only two pins moved changed seven metal masks (run R25).
+  A change of this size would renew most metal masks anyway, without the
+  flat timing and antenna margins of a full build.
 
-RTL
-~~~
+So the whole die is built again from the RTL with the release flow, and
+both levels are signed off from RTL to GDS.
 
-The decode accepts one transfer more than before, the word read of 0x10.
-A new register ``id_phase`` marks its data phase, as ``read_phase`` does
-for the other registers, and the read data is the OR of the selected
-register and, with ``id_phase``, the ID. These choices keep the change
-small in gates:
+ID register
+~~~~~~~~~~~
 
-- ``read_phase`` and ``write_phase`` keep their Release 1.2 functions, so
-  their logic stays as it is. ``read_phase`` leaves out 0x10 with
-  ``!ahb_haddr[4]``, and a write to 0x10 was and stays an ERROR.
-- ``error_first`` loses exactly the ID read, which its Release 1.2 term
-  holds. The new term is the old one with ``id_phase``'s next state taken
-  out.
-- The read bus is an AND-OR of its sources. While ``id_phase`` is set the
-  other sources are 0, so the ID needs a gate only on the bits that are 1
-  in it, and on the metal revision's bits.
+The decode accepts the word read of 0x10 beside the other registers. A
+register ``id_phase`` marks its data phase, as ``read_phase`` does for the
+other registers, and the read data is the OR of the selected register and,
+with ``id_phase``, the ID. ``read_phase`` leaves out 0x10 with
+``!ahb_haddr[4]``, and a write to 0x10 is an ERROR. The read bus is an
+AND-OR of its sources. While ``id_phase`` is set the other sources are 0,
+so each bit of the ID that is 1 needs one gate, and so does each metal
+revision bit.
 
 Bits 15 to 13 carry the metal revision. Each bit is a kit tie cell of its
-own (``u_metal_revision_0`` to ``_2``, ``sg13g2_tiehi`` or
-``sg13g2_tielo``, kept by a ``keep`` attribute), ANDed with ``id_phase``.
-Synthesis keeps the cell and the AND gate, since the tie's output is a
-cell's pin and not a constant to it. A full-layer build of a later base
-must keep those gates programmable in metal, so its shared-tie step must
-leave these three ties apart, as it already does for a tie that drives a
-port, and the floorplan check must allow them to drive their gates
-directly. Those edits belong to the flow of the next base-layer revision,
-since Release 1.2's flow must rebuild its own databases unchanged here.
+own (``u_metal_revision_0`` to ``_2``, ``sg13g2_tielo`` on this base, kept
+by a ``keep`` attribute), ANDed with ``id_phase``. Synthesis keeps the
+cell and its AND gate, since the tie's output is a cell's pin and not a
+constant to it. The flow's shared-tie step leaves these three ties apart,
+as it does a tie that drives a port, and the floorplan check allows each
+of them to drive its one gate. A metal revision sets a bit by moving that
+gate's tie input to a net of value 1, such as the output of a spare
+inverter whose input sits on a cluster's zero net.
 
-Change file
-~~~~~~~~~~~
+Making a metal revision
+~~~~~~~~~~~~~~~~~~~~~~~
 
-``eco/metal_revision_1/sgm_top.eco`` makes the change in 165 edits on 56
-nets. Each group of edits is commented with the RTL line that it
-implements and names the Release 1.2 nets that it taps. The spares come
-from the three clusters that reach the slave's registers (spare table):
-c18, in the middle of the slave at (70, 1289) um, c19 at (234, 1315) and
-c27 at (243, 1374). Every used gate's other inputs stay on the cluster's
-zero nets.
-
-===================================== ================================================== ===========
-RTL line                              Spares                                             Cluster
-===================================== ================================================== ===========
-``transfer_error``: the word read of  ``nor2_1_a`` (a7..a5, size, alignment),            c18
-0x10 (``id_ok``)                      ``nor2_1_b`` (a3, a2), ``nand3_1_a`` (with a4),
-                                      ``o21ai_1_a`` (with ``!hwrite``)
-``id_phase`` next state               ``mux2_1_a`` (``transfer ? id_ok : 0``)            c18
-``id_phase`` register                 ``sdfrbpq_1_b``                                    c18
-``error_first`` next state            ``xnor2_1_a``, ``nand2_1_a`` (old term xor         c18
-                                      ``id_phase``'s next state)
-read data, PART bits 30 and 28        ``mux2_1_a`` each (``id_phase ? 1 : old``)         c19, c27
-read data, PART bit 24, BASE bits 20  ``a21oi_1_a`` each, in place of the bit's status   c18, c19,
-and 17                                ``nand2`` at its ``o21ai``                         c27
-read data, METAL bits 13 to 15        ``inv_1_b`` (``!id_phase``), then ``nor2_1_a``,    c18, c19,
-                                      ``nor2_1_b`` (c19) and ``nor2_1_a`` (c27)          c27
-constant ones                         ``inv_1_a`` in each cluster, input on a zero net   c18, c19,
-                                                                                         c27
-antenna repair of bit 28's old net    ``antennanp_a``                                    c27
-===================================== ================================================== ===========
-
-That is 19 gates, one flip-flop and one diode. No cell is added, removed,
-resized or moved. The three ``nand2`` cells that the ``a21oi`` gates
-replace stay where they are, their outputs unloaded.
-
-The edits add loads to these Release 1.2 nets, each within the fanout
-limit of 8:
-
-=============================================== ============ ============
-Net                                             Loads before Loads after
-=============================================== ============ ============
-``net4825`` (status select, buffered)           7            8
-``_01422_`` (status select)                     6            8
-``_07646_`` (``!transfer``)                     6            7
-``net5678`` (``hresetn``, buffered)             6            7
-``net5281`` (``scan_en``, buffered)             6            7
-``net38`` (``hwrite``)                          2            3
-``net3``, ``net4``, ``net5`` (a2, a3, a4)       1            2
-``_07652_``, ``_07656_`` (decode terms)         1            2
-=============================================== ============ ============
-
-Each metal revision bit comes through a ``nor2_1`` of its own, whose
-``A`` is ``!id_phase`` and whose ``B`` is the bit's constant, inverted: a
-zero net gives 1 and the cluster's one net 0. Every cluster that holds
-such a gate has a zero net of the shared ties and a one net, the output of
-its ``inv_1_a``, within a few microns. Bit 13 is 1 and stays on its zero
-net, and bits 14 and 15 are 0 on the one nets of c19 and c27.
-
-Later revisions
-~~~~~~~~~~~~~~~
-
-Every metal revision is a change file on the base layers of Release 1.2,
-since the ECO stage takes only unused spares. Revision 2 is this file
-with the ``B`` pins of the bits that change moved, one line pair
-(``disconnect``, ``connect``) for each (integration notes). The stage
-then routes all 56 touched nets again, so the masks that differ between
-two revisions are those that the router's new wiring touches. The mask
-list of the two GDS files gives them, and the record of this release
-gives a trial of revision 2.
-
-Flip-flop and scan
-~~~~~~~~~~~~~~~~~~
-
-The flip-flop is ``spare_c18_sg13g2_sdfrbpq_1_b``, already a sink of the
-``hclk`` tree. Its ``RESET_B`` moves from its zero net to ``net5678`` and
-its ``SCE`` to ``net5281`` (table above). Full scan asks for every
-functional flip-flop in a chain, so the spare joins the chain of the
-slave's registers by metal, between ``read_phase_reg`` and
-``height[0]_reg``: its ``SCD`` takes ``read_phase``, and
-``height[0]_reg``'s ``SCD`` takes ``id_phase``. Chain 5 grows from 94 to
-95 flip-flops. The scan check traces the chains from the netlist, so it
-shifts through the spare on the metal-revised top, and the floorplan
-check counts a spare whose output drives a net as a register.
-
-Timing and antennas
-~~~~~~~~~~~~~~~~~~~
-
-Every new path runs on ``hclk`` at 12.5 ns: from the bus inputs (6.0 ns
-budget) to ``id_phase`` and ``error_first``, and from ``id_phase`` and the
-status registers to ``ahb_hrdata`` (6.0 ns budget). The longest wires run
-from the slave out to c19 or c27 and back: bit 28 goes out over 324 um and
-back over 340 um, bit 30 over 262 and 277 um, and ``id_phase`` reaches its
-seven loads over 344 um. That is more than the Reach section allows for a
-path of 10 ns with little slack, but the slave's paths had 3.8 to 4.9 ns
-of setup slack at the slow corner in Release 1.2. Hold at the fast corner
-gains on the functional paths, each of which goes through more gates
-than before. The short ones are the two new scan hops, ``read_phase`` to
-the spare's ``SCD`` and the spare's ``Q`` to ``height[0]_reg``'s ``SCD``,
-direct connections like the one that they replace. If one misses hold,
-c18's ``buf_2`` goes into it; a second stage must not invert, so it would
-be a pair of inverters. No new cell may serve as a delay. The record of
-this release gives the slack of every new path.
-
-The ECO stage repairs antennas by layer changes only. A rerouted net that
-still breaks the rule takes one of the two spare diodes of the nearest
-cluster, by the change file. Bit 28's old net, out to c27's ``mux2``,
-needed one (Metal3 at 203.9 against 200).
-
-Spares left
-~~~~~~~~~~~
-
-The slave had 36 spare gates and 6 ``hclk`` flip-flops within reach.
-Revision 1 uses 19 and 1, which leaves 17 gates and 5 flip-flops, below
-the 30 and 4 that a unit is planned to keep. A later change at the slave
-of that size would reach out to c20 and c28, beyond 150 um, with wires
-like bit 28's. The spare table gives the spares in use and those left for
-each unit.
-
-Masks
-~~~~~
-
-The top's signals use Metal1 to TopMetal1, so the change may touch
-Metal1 to TopMetal1 and Via1 to TopVia1. The base layers, TopVia2 and
-TopMetal2 (the power grid) are held. Sign-off's ``frozen`` check holds
-them in the database against the rebuilt base. The mask list of the
-hand-off (``doc/mask_list.rst``, written by ``scripts/mask_list.py``)
-compares the two GDS files layer by layer, with the slices and SRAMs
-merged, and fails on any base layer that differs.
+A revision of this die is a change file on its routed top (ECO stage),
+with the RTL change as a patch beside it, the sign-off configuration of
+the revised top holding the base layers, pins and outline against the
+rebuilt base (``frozen``) and judging ``equiv`` against the synthesis of
+the changed RTL. The revision number goes into ``METAL`` by the same
+change file. Release 1.3 is the worked example: its change file, the
+slave's patch against Release 1.2 and the SHA-256 sums of Release 1.2's
+routed databases are kept in ``eco/metal_revision_1/``, and they run with
+the flow, make targets and checks of the commit that the README names.
+Each revision takes spares only from the clusters within reach of the
+change (Spare cells, Reach), and the spare table of the routed die gives
+those left for each unit.
