@@ -5,13 +5,14 @@ This note is for the chip team that places ``sgm_top`` in the SoC. The
 ports, registers and resets are specified in the interface document, and
 the plan gives the floorplan and clocking.
 
-It describes Release 1.3, commit 9772f4b, as its release run M8 built
-it from a clean clone: metal revision 1 on the base layers of Release
-1.2, both levels signed off, with every own check met (see the runs'
-record). Every figure below comes from M8 unless it names another run.
-Release 1.2 is commit eccf9a7, Release 1.1 commit da27b18 and Release
-1.0 commit 65307de; the sections Release 1.3, Release 1.2 and Release 1.1
-list what changed.
+It describes Release 1.4, a full-layer build of the RTL on base layers
+of its own, as run R26 built it in the development build: both levels
+signed off, with every own check met but the slice's routed utilization
+(54.01% against 54%). No clean-clone release run of Release 1.4 has been
+made yet. Every figure below comes from R26 unless it names another run.
+Release 1.3 is commit 9772f4b, Release 1.2 commit eccf9a7, Release 1.1
+commit da27b18 and Release 1.0 commit 65307de; the sections Release 1.4
+to Release 1.1 list what changed.
 
 Hand-off views
 --------------
@@ -35,14 +36,13 @@ slice netlist          ``build/sgm_slice/views/6_final.v``              ``make s
 slice parasitics       ``build/sgm_slice/views/sgm_slice_CORNER.spef``  ``make slice-spef``
 slice constraints      ``build/sgm_slice/views/sgm_slice.sdc`` (func),  ``make slice-views``
                        ``sgm_slice_shift.sdc``
-top layout             ``build/sgm_top_mr1/6_final.gds``                ``make top-metal-revision``
-top abstract           ``build/sgm_top_mr1/views/sgm_top.lef``          ``make top-views``
-top timing             ``build/sgm_top_mr1/views/sgm_top_CORNER.lib``   ``make top-views``
-top netlist            ``build/sgm_top_mr1/views/sgm_top.v``            ``make top-views``
-top parasitics         ``build/sgm_top_mr1/views/sgm_top_CORNER.spef``  ``make top-views``
-top constraints        ``build/sgm_top_mr1/views/sgm_top_func.sdc``,    ``make top-views``
+top layout             ``build/sgm_top/6_final.gds``                    ``make top-final``
+top abstract           ``build/sgm_top/views/sgm_top.lef``              ``make top-views``
+top timing             ``build/sgm_top/views/sgm_top_CORNER.lib``       ``make top-views``
+top netlist            ``build/sgm_top/views/sgm_top.v``                ``make top-views``
+top parasitics         ``build/sgm_top/views/sgm_top_CORNER.spef``      ``make top-views``
+top constraints        ``build/sgm_top/views/sgm_top_func.sdc``,        ``make top-views``
                        ``sgm_top_shift.sdc``
-mask list              ``doc/mask_list.rst`` (committed)                ``make mask-list``
 ====================== ================================================ =====================
 
 Each Liberty model is written by OpenROAD's ``write_timing_model`` from
@@ -58,11 +58,8 @@ budgets of sign-off still pass). Each LEF abstract blocks every layer that its l
 uses, so a level above routes around it and joins only its pins; the
 top's supply pins are on TopMetal2, the slice's on TopMetal1.
 
-The top's views are those of the metal-revised top
-(``build/sgm_top_mr1``). ``make top-final`` builds the base of Release 1.2
-in ``build/sgm_top``, on the routed slice's LEF and Liberty views above,
-so it builds the slice first; ``make top-metal-revision`` then applies the
-metal revision to it. ``make SLICE_EARLY=1
+``make top-final`` builds the top on the routed slice's LEF and Liberty
+views above, so it builds the slice first. ``make SLICE_EARLY=1
 top-global-place`` places the top on the slice's power-grid abstract and
 a model of the placed slice instead, which is how CI runs it; figures from
 such a top are estimates. ``make signoff`` builds both levels from a clean
@@ -121,7 +118,11 @@ is two cycles long: cycle A goes from the lanes out on ``min_out_left``
 cycle B from that register back in on ``min_in_left`` (1.5 ns outside,
 the rest of the cycle being the lanes' add and compare). The loop's
 neighbour buses have 8.0 ns outside on the way out and 3.0 ns on the way
-in.
+in. The offset words go from a register in one slice straight to a
+register in the next, in one cycle, so each side keeps 3.7 ns (6.0 ns
+outside) and the wire between the slices has the remaining 2.3 ns. The
+vertical minima pass through a register in the top, so their inputs keep
+2.0 ns outside.
 
 ==================================================== ============= ==============
 Ports                                                Input, max    Output, max
@@ -131,8 +132,9 @@ Ports                                                Input, max    Output, max
 ``min_out_left`` (cycle A)                                         5.5 ns
 ``min_in_left`` (cycle B)                            1.5 ns
 ``cen_*``, ``cfg_*``, ``rst_n``                      2.0 ns
-``nbr_*_in_offset``, ``min_in_up*``                  2.0 ns
-``nbr_*_out_offset``, ``min_out_up*``                              6.0 ns
+``nbr_*_in_offset``, ``nbr_*_out_offset``            6.0 ns        6.0 ns
+``min_in_up*``                                       2.0 ns
+``min_out_up*``                                                    6.0 ns
 ``cost_sum``                                                       6.0 ns
 ``scan_in``, ``scan_out``                            2.0 ns        6.0 ns
 ==================================================== ============= ==============
@@ -154,22 +156,22 @@ latency matches a slice's internal insertion delay, so that the whole die
 shares one latency. ``hclk`` enters on the west edge and has a tree of its
 own.
 
-The tap arrivals at M7's final layout (flow, extracted; the slices'
+The tap arrivals at R26's final layout (flow, extracted; the slices'
 internal trees follow each tap):
 
 =========== ======== =========== =========== ========= ========= =========
 Tap         Orient   x um        y um        Path um   Slow ns   Fast ns
 =========== ======== =========== =========== ========= ========= =========
-u_slice0    R0       1,523.04    1,054.12    1,683.5   0.976     0.413
-u_slice1    MY       1,733.28    1,054.12    1,683.5   0.975     0.412
-u_slice2    R180     1,733.28    1,554.08    1,679.8   0.974     0.412
-u_slice3    MX       1,523.04    1,554.08    1,679.8   0.976     0.413
-spread                                                 0.002     0.001
+u_slice0    R0       1,523.04    1,054.12    1,683.5   0.985     0.415
+u_slice1    MY       1,733.28    1,054.12    1,683.5   0.984     0.415
+u_slice2    R180     1,733.28    1,554.08    1,679.8   0.984     0.415
+u_slice3    MX       1,523.04    1,554.08    1,679.8   0.985     0.415
+spread                                                 0.001     0.000
 =========== ======== =========== =========== ========= ========= =========
 
-Flat, over every flip-flop and SRAM clock pin of the die (M7,
-``make clock-targets``): insertion delay up to 3.55 ns and block-wide skew
-0.52 ns at the slow corner, 1.51 ns and 0.20 ns at the fast corner (limits
+Flat, over every flip-flop and SRAM clock pin of the die (R26,
+``make clock-targets``): insertion delay up to 3.57 ns and block-wide skew
+0.56 ns at the slow corner, 1.52 ns and 0.24 ns at the fast corner (limits
 5.1 ns and 0.6 ns). The spare flip-flops are among those pins.
 
 The SoC should drive ``clk`` and ``hclk`` with a driver no weaker than
@@ -190,16 +192,19 @@ Die revisions
 -------------
 
 Software tells the dies apart by the ``ID`` register at 0x10 (interface,
-Register map). It reads 0x5112_2000 on a Release 1.3 die:
+Register map). It reads 0x5114_0000 on a Release 1.4 die:
 
 ============ ====== ====== ================================================
 Field        Bits   Value  Meaning
 ============ ====== ====== ================================================
 ``PART``     31:24  0x51   the engine
-``BASE``     23:16  0x12   base layers of Release 1.2
-``METAL``    15:13  1      metal revision 1 of those base layers
+``BASE``     23:16  0x14   base layers of Release 1.4
+``METAL``    15:13  0      no metal revision of those base layers
 reserved     12:0   0
 ============ ====== ====== ================================================
+
+A Release 1.3 die reads 0x5112_2000 (metal revision 1 of the base layers
+of Release 1.2).
 
 Dies built as Releases 1.0 to 1.2 have no ``ID``: a read of 0x10 gets
 the two-cycle ERROR response there, which most bus masters turn into a
@@ -208,7 +213,8 @@ ERROR means a die of Release 1.2 or earlier (the three share one
 register map and cannot be told apart by the bus), and otherwise
 ``BASE`` and ``METAL`` name the die. A later metal revision on the same
 base changes only ``METAL``, and a new set of base layers changes
-``BASE`` (0xMN for the base of Release M.N) and starts ``METAL`` again.
+``BASE`` (0xMN for the base of Release M.N) and starts ``METAL`` again
+at 0.
 Writes to 0x10 get ERROR and change nothing.
 
 Scan
@@ -216,11 +222,11 @@ Scan
 
 Six chains are stitched by location: chains 0 to 3 run through
 ``u_slice0`` to ``u_slice3`` (2,419 flip-flops each), chain 4 through the
-top's core-clock flip-flops (2,236) and chain 5 through its fabric-clock
-flip-flops. Chain 5 holds 95 flip-flops on a Release 1.3 die and 94 on
-dies of Releases 1.0 to 1.2: the metal revision puts the spare flip-flop
-that holds ``id_phase`` between ``read_phase_reg`` and
-``height[0]_reg``, so test patterns differ between the revisions. Every chain holds one clock domain. Shift runs at 25 MHz with
+top's core-clock flip-flops and chain 5 through its fabric-clock
+flip-flops. On a Release 1.4 die chain 4 holds 2,237 flip-flops and
+chain 5 holds 96; on Release 1.3 they held 2,236 and 95, and on Releases
+1.0 to 1.2 2,236 and 94, so test patterns differ between the releases.
+Every chain holds one clock domain. Shift runs at 25 MHz with
 ``scan_en`` and ``test_mode`` at 1. Every clock gate's test enable is
 driven by ``scan_en``.
 
@@ -232,53 +238,52 @@ all four placements, each placement with the slice's own parasitics and
 the top's parasitics for the wires between them, and times each mode's
 SDC at the slow and the fast corner in a session of its own. A group is
 every path through its slice pins; the census chain and the neighbour
-buses are named at the receiving slice. Worst slack in ns on M7's layout:
+buses are named at the receiving slice. Worst slack in ns on R26's layout:
 
 ============ ========== ========= ========== =========
 Group (func) Setup slow Hold slow Setup fast Hold fast
 ============ ========== ========= ========== =========
-census_chain +7.060     +1.165    +8.665     +0.434
-census_in    +6.826     +1.556    +8.649     +0.517
-cen          +1.309     +1.827    +6.728     +0.638
-nbr_left     +4.425     +1.077    +7.570     +0.410
-nbr_offset   +5.844     +1.353    +8.062     +0.576
-cycle_A      +3.450     +0.920    +7.323     +0.363
-cycle_B      +0.044     +2.033    +6.140     +0.690
-exchange_out +4.062     +0.911    +7.562     +0.329
-exchange_in  +5.729     +1.195    +8.327     +0.409
-cost_sum     +6.843     +0.298    +8.638     +0.100
-cfg          +5.524     +2.152    +8.201     +0.806
-reset        +2.051     +3.758    +6.957     +1.306
-scan_in      +0.791     +1.338    +2.599     +0.496
-scan_out     +1.243     +1.845    +2.750     +0.684
-all          +0.044     +0.208    +2.599     +0.025
+census_chain +6.327     +1.755    +8.369     +0.681
+census_in    +6.050     +2.179    +8.322     +0.780
+cen          +1.334     +2.342    +6.735     +0.761
+nbr_left     +4.264     +1.138    +7.496     +0.462
+nbr_offset   +6.004     +1.200    +8.019     +0.506
+cycle_A      +3.499     +0.943    +7.335     +0.378
+cycle_B      +0.349     +1.961    +6.254     +0.671
+exchange_out +3.971     +0.769    +7.472     +0.266
+exchange_in  +5.106     +1.089    +7.982     +0.389
+cost_sum     +6.839     +0.340    +8.666     +0.095
+cfg          +5.535     +2.367    +8.166     +0.848
+reset        +3.256     +3.254    +7.260     +1.180
+scan_in      +0.420     +1.673    +2.420     +0.638
+scan_out     +1.160     +1.593    +2.726     +0.607
+all          +0.349     +0.205    +2.420     +0.042
 ============ ========== ========= ========== =========
 
 ============= ========== ========= ========== =========
 Group (shift) Setup slow Hold slow Setup fast Hold fast
 ============= ========== ========= ========== =========
-census_chain  +37.060    +1.165    +38.665    +0.434
-census_in     +36.826    +1.556    +38.649    +0.517
-cen           +31.309    +1.827    +36.728    +0.638
-nbr_left      +34.425    +1.077    +37.570    +0.410
-nbr_offset    +35.844    +1.353    +38.062    +0.576
-cycle_A       +33.450    +0.920    +37.323    +0.363
-cycle_B       +30.044    +2.033    +36.140    +0.690
-exchange_out  +34.062    +0.911    +37.562    +0.329
-exchange_in   +35.730    +1.195    +38.327    +0.409
-cost_sum      +36.843    +0.298    +38.638    +0.100
-cfg           +35.524    +2.152    +38.201    +0.806
-reset         +21.383    +4.257    +26.643    +1.544
-scan_in       +26.791    +1.338    +28.599    +0.496
-scan_out      +27.243    +1.845    +28.750    +0.684
-all           +21.383    +0.208    +26.643    +0.025
+census_chain  +36.327    +1.755    +38.369    +0.681
+census_in     +36.050    +2.179    +38.322    +0.780
+cen           +31.334    +2.342    +36.735    +0.761
+nbr_left      +34.264    +1.138    +37.496    +0.462
+nbr_offset    +36.004    +1.200    +38.019    +0.506
+cycle_A       +33.499    +0.943    +37.335    +0.378
+cycle_B       +30.349    +1.961    +36.254    +0.671
+exchange_out  +33.970    +0.769    +37.472    +0.266
+exchange_in   +35.106    +1.089    +37.982    +0.389
+cost_sum      +36.839    +0.340    +38.666    +0.095
+cfg           +35.535    +2.367    +38.166    +0.848
+reset         +22.948    +3.428    +27.104    +1.277
+scan_in       +26.420    +1.673    +28.420    +0.638
+scan_out      +27.160    +1.593    +28.725    +0.607
+all           +22.948    +0.205    +27.104    +0.042
 ============= ========== ========= ========== =========
 
 The die's worst setup path is cycle B at the slow corner. Its worst hold
-path, at the fast corner, lies inside a slice (``column_s1[5]_reg`` into
-``g_memory[1]``'s SRAM, +0.025 ns in both modes, as the slice's own
-sign-off reads it). The worst across a slice boundary is on ``cost_sum``
-(+0.100 ns).
+path, at the fast corner, lies inside a slice (+0.042 ns in both modes,
+as the slice's own sign-off reads it). The worst across a slice boundary
+is on ``cost_sum`` (+0.095 ns).
 
 Power
 -----
@@ -287,14 +292,12 @@ The top's grid is on TopMetal2 and is fed at the east and west ends of its
 straps. Each slice takes its supply on TopMetal1 pins from the top's
 grid, and its SRAMs through Metal5 straps across their Metal4 supply pins.
 The static IR-drop limit of 3% per rail is split as 1.5% in the slice and
-1.5% at the top; on M7, 0.075% + 0.085% on VDD and 0.066% + 0.073% on VSS
-(sign-off's static analysis of each level with ideal supplies at its
-supply pins). The die draws 318.8 mW
-on the top bench's workload at the typical corner (sign-off's figure on
-M7, of which 297.6 mW in the slices and SRAMs as macros); a slice alone
-draws 66.9 mW on the slice bench's workload. The spares add about
-0.1 mW a level, nearly all of it the spare flip-flops' clock pins
-(1.6 mW on the die against Release 1.1's 317.2 mW).
+1.5% at the top; on R26, 0.076% + 0.101% on VDD and 0.063% + 0.065% on VSS (sign-off's static analysis of each level
+with ideal supplies at its supply pins). The die draws 320.2 mW on the top
+bench's workload at the typical corner (sign-off's figure on R26, of which
+298.9 mW in the slices and SRAMs as macros); a slice alone draws 67.2 mW
+on the slice bench's workload. The spares add about 0.1 mW a level,
+nearly all of it the spare flip-flops' clock pins.
 
 Antennas
 --------
@@ -343,9 +346,8 @@ At the top 81 cells, all buffers or tie inverters in the channel, along
 the south edge and at the band's east end, have no cluster within
 150 um.
 
-Release 1.3 uses 21 of the top's spares (Release 1.3, below); the spare
-table counts, for each unit, the spares in use and those left. A
-metal-only ECO is a change file applied to the released routed
+No spare is in use on a Release 1.4 die. The spare table counts, for
+each unit, the spares in use and those left. A metal-only ECO is a change file applied to the released routed
 database (README, Use). It changes only metal and via masks: in the
 slice Metal1 to Metal4 and Via1 to Via3, at the top Metal1 to TopMetal1
 and Via1 to TopVia1. Each variant is signed off with ``[frozen]``
@@ -354,27 +356,46 @@ outline and the masks above those. A slice variant changes all four
 slice placements; the top's layout would then have to be merged with the
 variant's GDS and timed flat again, which the release does not do.
 
+Release 1.4
+-----------
+
+Release 1.4 is a full-layer build on base layers of its own. It mends
+the settings and status crossings after a reset of their receiving side
+(settings written while ``rst_n`` holds the core side are in effect for
+the first frame after it, and ``STATUS`` reads 0 after ``hresetn`` until a
+fresh copy arrives), keeps ``pix_ready`` low when fetched settings with
+``ENABLE`` 0 arrive with a frame's last flush slot, and gives the slice's
+``nbr_*_in_offset`` inputs 6.0 ns outside (Slice budgets, above). ``ID``
+reads 0x5114_0000. The outlines and the pin places are Release 1.1's
+(``doc/top_pin_moves.rst``, from R26's routed top).
+
+===================================== ================= =================
+Figure                                Release 1.3 (M8)  Release 1.4 (R26)
+===================================== ================= =================
+slice setup, slow / hold, fast        +0.026 / +0.025   +0.339 / +0.042
+top setup, slow / hold, fast          +0.572 / +0.100   +0.587 / +0.100
+flat setup, slow / hold, fast         +0.044 / +0.025   +0.349 / +0.042
+slice cell area                       291,431 um2       295,689 um2
+slice routed utilization              53.23%            54.01% (band 50 to 54%)
+placed cells, die                     78,873            80,025
+registers, die                        12,007            12,009
+die power on the workload             318.8 mW          320.2 mW
+top IR drop (VDD)                     0.085%            0.101%
+spares in use at the top              21 of 548         0 of 535
+===================================== ================= =================
+
 Release 1.3
 -----------
 
 Release 1.3 is metal revision 1 of Release 1.2's base layers: the
 ``ID`` register (Die revisions, above) added to the AHB-Lite slave in
 metal only, from 19 spare gates, one spare flip-flop and one spare diode
-of clusters c18, c19 and c27 (plan, Metal revisions). Every cell, place,
-pin, the outline and the power grid are Release 1.2's, and the slice is
-unchanged. The top's sign-off of record is ``signoff/sgm_top.toml``, on
-the metal-revised top in ``build/sgm_top_mr1``: ``frozen`` against the
-base rebuilt from the repository (whose routed databases ``make signoff``
-checks against Release 1.2's by SHA-256), ``equiv`` against the synthesis
-of the head's RTL and ``rtl`` against that RTL, with no cell added,
-removed, resized or moved. The full-layer build of the head's RTL is not
-part of this release.
-
-The masks that differ from Release 1.2 are Metal1 to Metal5 and Via1 to
-Via4; TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are
-equal (``doc/mask_list.rst``, generated by ``make mask-list`` from the
-two GDS files with the slices and SRAMs merged; Metal1 counts as changed
-where new via cells land on it).
+of clusters c18, c19 and c27. Every cell, place, pin, the outline and
+the power grid were Release 1.2's, and the slice was unchanged. The top
+was signed off with ``frozen`` against the base rebuilt from the
+repository, ``equiv`` against the synthesis of its RTL, and no cell
+added, removed, resized or moved. The masks that differed from Release
+1.2 were Metal1 to Metal5 and Via1 to Via4.
 
 =============================================== ================= =================
 Figure                                          Release 1.2 (M7)  Release 1.3 (M8)
@@ -392,34 +413,10 @@ top IR drop (VDD)                               0.085%            0.085%
 scan chain 5                                    94 flip-flops     95 flip-flops
 =============================================== ================= =================
 
-The worst new setup path runs from ``phase_register[1]_reg`` to
-``ahb_hrdata[28]``, out to c27 and back; the worst new hold path is the
-scan hop from ``read_phase_reg`` into the spare flip-flop. The ECO stage
-ran in 74 s on run R24.
-
-A later metal revision is a change file on the same base. The change
-file of revision 1 sets ``METAL`` by the ``B`` pins of three ``nor2``
-gates, a zero net giving 1 and the cluster's one net 0. Revision 2
-(``METAL`` = 010) differs in four lines: bit 13's gate gains
-
-.. code-block:: text
-
-   disconnect spare_c19_sg13g2_nor2_1_a B
-   connect spare_c19_sg13g2_nor2_1_a B mr1_one_c19
-
-and bit 14's gate loses
-
-.. code-block:: text
-
-   disconnect spare_c19_sg13g2_nor2_1_b B
-   connect spare_c19_sg13g2_nor2_1_b B mr1_one_c19
-
-so that its ``B`` stays on its zero net. The RTL's ``u_metal_revision_0``
-becomes an ``sg13g2_tielo`` and ``u_metal_revision_1`` an
-``sg13g2_tiehi``, and the synthesis of that RTL is the new reference.
-The stage routes every touched net again, so on trial R25 seven metal
-layers (Metal1 to Metal4, Via1 to Via3) differed from revision 1, not
-only the vias at the two pins.
+The worst new setup path ran from ``phase_register[1]_reg`` to
+``ahb_hrdata[28]``, out to c27 and back; the worst new hold path was the
+scan hop from ``read_phase_reg`` into the spare flip-flop. The change
+file, patch and checks of Release 1.3 run at its commit (README, Status).
 
 Release 1.2
 -----------
@@ -531,27 +528,27 @@ Known characteristics
   SRAM address pins), buffers a net whose driving gate has no larger size
   (one ``buf_4`` on M7), puts an ``sg13g2_antennanp`` beside each SRAM
   input whose net the strict antenna deck could report (119 diodes on
-  M7), and gives
+  M7), puts a ``buf_4`` on the last single-load net of each path under
+  0.02 ns of hold at the fast corner (one on R26, into ``B_ADDR[4]`` of
+  ``g_memory[1]``), and gives
   ``B_BIST_ADDR[3]``, ``[2]`` and ``[7]`` of ``g_memory[1]`` a tie and an
   inverter of their own, since their join on Metal2 under one shared
   constant took the strict deck to 220.04 on R16. It runs in rounds until
   its checks pass (two on M7: the first left three SRAM pins without the
-  diode or constant that their rerouted nets needed).
+  diode or constant that their rerouted nets needed). After its own route
+  it runs the routing stage's antenna rounds, since that route also
+  rewires neighbour nets (one round on R26 cleared ``B_ADDR[9]`` of
+  ``g_memory[0]``).
 - The top's closing round repairs hold on extracted wires when hold is
   within 0.05 ns at any corner. Its repair can put a hold buffer on an
   input port's own net, ahead of the port buffer; the antenna stage that
   follows puts diodes where the check then reports a gate, and fails if
   any is left after three rounds (on M7 one round cleared it).
-- The AHB-Lite slave keeps 17 spare gates and 5 ``hclk`` flip-flops
-  within 150 um after metal revision 1, below the 30 and 4 planned for a
-  unit. A further change there would use clusters farther out, with
-  wires like bit 28's (324 um out and 340 um back).
-- The three ``nand2`` cells whose place the metal revision's ``a21oi``
-  gates took stay in the layout with their outputs unloaded.
-- The thinnest met margins of M7: the slice's slow setup +0.026 ns and
-  flat cycle B +0.044 ns (slow), both into ``pair_minimum`` from the
-  minimum exchange, the slice's fast-corner hold +0.025 ns, and
-  +0.100 ns across the slice boundary on ``cost_sum`` (fast). Against
-  M6 the two setup margins lost about 120 ps: the launching clock comes
-  about 55 to 75 ps later and the path's cells, pushed aside by the
-  spare clusters, take about 50 ps more (record R22 to R23).
+- The top's tree stage moves each spare flip-flop that the tree builder
+  hung on a branch net to a leaf net (two on R26), since one such pin
+  read 190 ps of clock slew against sign-off's 150 ps.
+- The thinnest met margins of R26: flat cycle B +0.349 ns (slow), the
+  slice's fast-corner hold +0.042 ns and +0.095 ns across the slice
+  boundary on ``cost_sum`` (fast). The slice's routed utilization is
+  54.01%, just over its band of 50 to 54%, with 4.6% of its cell area in
+  hold buffers (3.3% on M7).

@@ -379,20 +379,21 @@ a reset holds its pin high with a tie cell. Synthesis gives each such pin,
 and each SRAM pin that the RTL holds, a tie cell of its own; placement then
 shares them (Floorplan, Tie cells).
 
-As built (run M7, the release run of Release 1.2, sign-off's counts), the
+As built (run R26, Release 1.4's layout, sign-off's counts), the
 planned size is corrected to what ``LANES`` = 8 gives; nothing is padded
 and no function is cut:
 
 =============================== =============== =============== ==============
 Level                           Logic cells     Placed cells    Registers
 =============================== =============== =============== ==============
-slice (each of four)            11,823          16,065          2,419
-top's own cells                 9,689           14,613          2,330
-die (top and four slices)       56,981          78,873          12,006
+slice (each of four)            11,823          16,304          2,419
+top's own cells                 9,749           14,809          2,333
+die (top and four slices)       57,041          80,025          12,009
 =============================== =============== =============== ==============
 
 The placed cells include the spare cells (Spare cells): 585 in each
-slice and 548 at the top. Release 1.1 (run M6) placed 15,268 cells in
+slice and 535 at the top. Release 1.2 (run M7) placed 16,065 cells in
+each slice, 14,613 at the top and 78,873 on the die. Release 1.1 (run M6) placed 15,268 cells in
 each slice, 13,832 at the top and 74,904 on the die. Release 1.0 (run
 M5) placed 18,003, 16,340 and 88,352; most of that difference is its tie
 cells.

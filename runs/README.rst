@@ -49,6 +49,8 @@ R24   db063d2   sign-off (whole)  top      +0.572  0        +0.100   n/a       0
 R25   db063d2   routed, GDS       top      not run not run  not run  n/a       0 (router) 265,354 (own cells)
 M8    9772f4b   sign-off (whole)  slice    +0.026  0        +0.025   0         0          291,431
 M8    9772f4b   sign-off (whole)  top      +0.572  0        +0.100   0         0          265,354 (own cells)
+R26   fb5518c   sign-off (whole)  slice    +0.339  0        +0.042   0         0          295,689
+R26   fb5518c   sign-off (whole)  top      +0.587  0        +0.100   0         0          268,631 (own cells)
 ===== ========= ================= ======== ======= ======== ======== ========= ========== ===================
 
 R10's timing is the flow's at global route (slow corner), before the
@@ -191,6 +193,11 @@ M8    9772f4b   Release 1.3: ``make release`` from a clean clone, empty HOME, 10
                 with ``--release``; the slice's ECO proof ``SIGNOFF PASS`` (31 passed); every own check, the strict
                 antenna deck, the mask list and the views check pass; the metal-revised top equal to R24's
                 (record M8)
+R26   fb5518c   Release 1.4, full-layer build in the development build, stage by stage: ``SIGNOFF PASS
+                sgm_slice: 29 passed``, ``sgm_top: 30 passed`` and ``sgm_slice-eco: 30 passed``, each with
+                ``--record``; every own check, the strict antenna deck and the views check pass but the slice's
+                routed utilization (54.01% against 50 to 54%, pending); four flow faults found and fixed on the way
+                (record R26)
 ===== ========= ================================================================================================
 
 RTL freeze
@@ -201,8 +208,12 @@ loops), the last RTL change. The changes that led to it answer the
 reports of R3 and F2: the six-bit path-cost ports (the constant bits
 without Liberty arcs failed ``crossings`` and ``constrained``) and the
 one-level minimum of cycle A (-0.280 ns through the slice's model,
-+0.044 ns flat). Every run from R4 on is built from this RTL. A later RTL
-change needs a reason from a report, a review or a failing test.
++0.044 ns flat). Every run from R4 to R23 is built from this RTL. A later
+RTL change needs a reason from a report, a review or a failing test. Two
+have been made since: the ``ID`` register (commit 5283742, runs R24 and
+M8) and the repair of the crossings and of ``pix_ready``'s ``ENABLE``
+term with ``ID`` 0x5114_0000 (commit 0a0bdc6, run R26), each with bench
+cases that failed before it.
 
 Records
 -------
@@ -228,3 +239,4 @@ Records
 * `M7: the release run of Release 1.2 <m7_release.rst>`_
 * `R24 and R25: metal revision 1 on Release 1.2's base, and a revision 2 trial <r24_r25_metal_revision.rst>`_
 * `M8: the release run of Release 1.3 <m8_release.rst>`_
+* `R26: the full-layer build of Release 1.4 <r26_release14.rst>`_
