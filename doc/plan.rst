@@ -194,15 +194,15 @@ data taken after a reset of the receiving side were loaded after the
 release.
 
 Each phase of the loop passes a two-flop synchronizer and a register of the
-other side, so at 100 and 80 MHz a round trip takes 100 to 112 ns, about
-ten ``clk`` cycles. A write waits at most for the round trip in progress
+other side, so at 100 and 80 MHz a round trip takes 100 to 125 ns, 10 to
+12.5 ``clk`` cycles. A write waits at most for the round trip in progress
 and reaches the core side within 15 ``clk`` cycles. The status (``BUSY``,
 ``LOADED``, ``FRAMES``) crosses back the same way, with the slave as the
 receiving side.
 
 A core reset clears the pending copy and ``LOADED``. After the release the
 loop skips the request in flight and delivers the register block's current
-settings with the next one, 13 to 16 ``clk`` cycles after the core side
+settings with the next one, within 20 ``clk`` cycles after the core side
 leaves reset, and ``pix_ready`` stays low until then. A fabric reset
 restarts the loop, which then delivers the reset values, and the slave's
 ``STATUS`` copy reads 0 until a status request started after the release
